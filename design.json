@@ -1,0 +1,19 @@
+{
+  "top": "vor_top",
+  "files": ["rtl/vor_pkg.sv", "rtl/vor_clock_gate.sv", "rtl/vor_sync.sv", "rtl/vor_sram_256x64.sv", "rtl/vor_sram_256x34.sv", "rtl/vor_slice*.sv", "rtl/vor_top*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.6667, "target_ns": 0.6667},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": "model/vor_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_256x34"],
+  "platform": "asap7",
+  "flow": {"config": "flow/vor_top/config.mk", "sdc": ["constraints/vor_top.func.sdc"]},
+  "goal": {"figure": "bench_strip_triangles_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
