@@ -1,0 +1,19 @@
+# Tool commands. Every other make file and script reaches the tools through these names.
+
+THREADS ?= 8
+export THREADS
+
+# synthesis: the script reads the level's settings from the environment
+SYNTH := gatesyn tools/synth.tcl
+
+# place and route, timing and layout edits (OpenROAD's commands and Tcl)
+PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# layout pictures need the open viewer, because the router draws none
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# four-state simulation of RTL and netlists
+SIM := poppy sim
+
+# equivalence of a netlist against the RTL, from a job file
+EQUIV := eqcheck --threads $(THREADS) --config
