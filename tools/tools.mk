@@ -10,7 +10,7 @@ SYNTH := gatesyn tools/synth.tcl
 PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
 
 # layout pictures need the open viewer, because the router draws none
-PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+PICTURE := env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 # four-state simulation of RTL and netlists
 SIM := poppy sim
