@@ -1,0 +1,46 @@
+# Placement: timed global placement, scan chains, design repair and legal
+# placement, then timing at the slow corner on placement parasitics
+
+source flow/scripts/utilization.tcl
+set stage_input $::env(RESULTS_DIR)/3_pdn.odb
+source flow/scripts/load.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+source flow/scripts/scan_stitch.tcl
+
+# every port that switches gets a buffer of its own, scan_out too
+buffer_ports
+
+# scan_en is held by case analysis in the functional constraints, and would
+# keep all of its loads on one net without -case_ports
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement
+
+# timing at SS
+set reports $::env(REPORTS_DIR)
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/4_place.setup.rpt
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/4_place.setup_ends.rpt
+report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $reports/4_place.hold_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place.electrical.rpt
+report_utilization $reports/4_place.utilization.txt
+set summary [open $reports/4_place.summary.txt w]
+puts $summary [format "wns %.1f ps" [worst_slack -max]]
+puts $summary [format "tns %.1f ps" [total_negative_slack -max]]
+puts $summary [format "hold wns %.1f ps" [worst_slack -min]]
+close $summary
+
+write_db $::env(RESULTS_DIR)/4_place.odb
+write_def $::env(RESULTS_DIR)/4_place.def
+
+# Congestion from a global route of the placed design, which is not kept.
+# The clock is left out until its tree is built.
+tee -file $reports/4_place.congestion.txt {
+  global_route -allow_congestion -verbose -skip_large_fanout_nets 1000 \
+    -congestion_report_file $reports/4_place.congestion.rpt
+}

@@ -1,0 +1,20 @@
+# Libraries, design and constraints of a layout stage. The stage sets
+# stage_input to a database, or to "netlist" for the synthesized netlist.
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+if {$stage_input eq "netlist"} {
+  foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  read_verilog $::env(SYNTH_NETLIST)
+  link_design $::env(DESIGN_NAME)
+} else {
+  read_db $stage_input
+}
+
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)

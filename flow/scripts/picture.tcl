@@ -1,0 +1,26 @@
+# Pictures of a placed level from its DEF: the layout, and the estimated
+# routing congestion (RUDY) over it
+
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(STAGE_DEF)
+
+# Display settings act only once the viewer runs, so the drawing is a script
+# that the viewer runs and then closes.
+proc draw_views {} {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Layers/M5" visible true
+  gui::set_display_controls "Layers/M6" visible true
+  gui::set_display_controls "Nets/Power" visible true
+  gui::set_display_controls "Nets/Ground" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -width 1600 $::env(IMAGE)
+
+  gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+  save_image -width 1600 [file rootname $::env(IMAGE)].congestion.png
+}
+gui::show draw_views false

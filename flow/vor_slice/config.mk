@@ -1,0 +1,34 @@
+# vor_slice: one slice of slot storage, hardened once and placed four times at the top
+
+export DESIGN_NAME := vor_slice
+export VERILOG_FILES := rtl/vor_pkg.sv rtl/vor_clock_gate.sv rtl/vor_sync.sv rtl/vor_sram_256x64.sv \
+                        $(sort $(wildcard rtl/vor_slice*.sv))
+export SYNTH_BLACKBOXES :=
+export SYNTH_RESETS := rst_n
+export SDC_FILE := constraints/vor_slice.func.sdc
+SDC_INCLUDES := constraints/vor_slice.shared.sdc
+
+export ADDITIONAL_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# floorplan: utilization is cell and macro area over the core, cells taken
+# after the scan swap; bands are the least heights north and south of the
+# macros, in um
+export CORE_UTILIZATION := 62
+export CORE_MARGIN := 2.16
+export FLOORPLAN_BANDS := 20 24
+export PIN_CHANNEL := 12
+export PLAIN_CHANNEL_MAX := 12
+export MACRO_HALO := 1.08
+export MACRO_BANK_SET := g_bank\[(\d+)\].*g_set\[(\d+)\]
+export TAP_DISTANCE := 30
+export IO_PLACER_H := M4
+export IO_PLACER_V := M5
+
+# power grid
+export PDN_STRAP_PITCH := 5.4
+export PDN_PIN_LAYER := M6
+
+# placement
+export PLACE_DENSITY := 0.60
+export SCAN_CHAIN_MAX := 800

@@ -1,0 +1,140 @@
+# Layout flow of each level: synthesis, floorplan, power grid and placement.
+# "make slice-place" runs a stage of the slice; the stage scripts read the
+# level's settings from the environment, as OpenROAD flow variables.
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# kit: LVT first, SLVT beside it, all at the slow corner (SS, 0.63 V, 100 C)
+export PLATFORM_DIR
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export LIB_FILES = $(foreach vt,LVT SLVT,\
+                     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                     $(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+                     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz) \
+                   $(ADDITIONAL_LIBS)
+export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export PLACE_SITE := asap7sc7p5t
+export TAP_CELL_NAME := TAPCELL_ASAP7_75t_L
+
+# Fractional drives crowd the pins, the x4 flops have no scan twin, and scan
+# flops come in by the swap after the floorplan.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*
+
+# slices use M1 to M6 for signals and supplies
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M6
+
+BUILD_ROOT := build
+SYNTH_DIR := $(BUILD_ROOT)/synth
+
+# Each level's settings, by stage. A level's stages run in a make of their
+# own with LEVEL set, so both levels can share one set of rules.
+ifneq ($(LEVEL),)
+include flow/$(LEVEL)/config.mk
+
+export FLOW_LEVEL_DIR := flow/$(LEVEL)
+export RESULTS_DIR := $(BUILD_ROOT)/$(LEVEL)
+export REPORTS_DIR := $(RESULTS_DIR)/reports
+export LOG_DIR := $(RESULTS_DIR)/logs
+STAMPS := $(RESULTS_DIR)/stamps
+
+export SYNTH_NETLIST := $(SYNTH_DIR)/$(LEVEL).v
+export SYNTH_SDC := $(SYNTH_DIR)/$(LEVEL).sdc
+export SYNTH_STAGES := $(SYNTH_DIR)/$(LEVEL).stages
+endif
+
+.PHONY: FORCE
+FORCE:
+
+# A stage runs again when the content of its inputs or the value of its
+# settings changes, not their dates: its stamp holds their sums and is
+# rewritten only when these differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach v,$(1),'$(v)=$($(v))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+# Runs a stage with its log and the time and memory it took.
+define logged
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	@echo "$(LEVEL): $(2)"
+	@/usr/bin/time -f "$(2): %e s, %M kB" -o $(LOG_DIR)/$(2).time $(1) > $(LOG_DIR)/$(2).log 2>&1 \
+	  || { tail -40 $(LOG_DIR)/$(2).log; exit 1; }
+	@cat $(LOG_DIR)/$(2).time
+endef
+
+# level targets
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-picture slice-clean
+.PHONY: top-synth
+
+slice-synth slice-floorplan slice-pdn slice-place slice-picture:
+	@$(MAKE) --no-print-directory -f mk/flow.mk -f tools/tools.mk LEVEL=vor_slice do-$(@:slice-%=%)
+
+top-synth:
+	@$(MAKE) --no-print-directory -f mk/flow.mk -f tools/tools.mk LEVEL=vor_top do-synth
+
+slice-clean:
+	rm -rf $(BUILD_ROOT)/vor_slice $(SYNTH_DIR)/vor_slice.*
+
+ifneq ($(LEVEL),)
+
+.PHONY: do-synth do-floorplan do-pdn do-place do-picture
+do-synth: $(SYNTH_NETLIST)
+do-floorplan: $(RESULTS_DIR)/2_floorplan.odb
+do-pdn: $(RESULTS_DIR)/3_pdn.odb
+do-place: $(RESULTS_DIR)/4_place.odb
+do-picture: $(REPORTS_DIR)/4_place.png
+
+# synthesis
+SYNTH_SETTINGS := DESIGN_NAME SYNTH_BLACKBOXES SYNTH_RESETS LIB_FILES DONT_USE_CELLS TECH_LEF SC_LEF ADDITIONAL_LEFS
+$(STAMPS)/synth: $(VERILOG_FILES) $(SDC_FILE) $(SDC_INCLUDES) tools/synth.tcl FORCE
+	$(call stamp,$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth
+	@mkdir -p $(SYNTH_DIR)
+	@echo "$(LEVEL): synthesis"
+	@/usr/bin/time -f "synthesis: %e s, %M kB" -o $(SYNTH_DIR)/$(LEVEL).time \
+	  $(SYNTH) > $(SYNTH_DIR)/$(LEVEL).log 2>&1 || { tail -40 $(SYNTH_DIR)/$(LEVEL).log; exit 1; }
+	@cat $(SYNTH_DIR)/$(LEVEL).time
+	@grep -E "FLOW-040|^cells|^area|worst slack" $(SYNTH_DIR)/$(LEVEL).log
+
+# floorplan, with the scan flops swapped in
+FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_MARGIN FLOORPLAN_BANDS PIN_CHANNEL PLAIN_CHANNEL_MAX MACRO_HALO MACRO_BANK_SET TAP_DISTANCE IO_PLACER_H IO_PLACER_V DONT_USE_CELLS
+FLOORPLAN_SCRIPTS := flow/scripts/2_floorplan.tcl flow/scripts/load.tcl flow/scripts/scan_swap.tcl flow/scripts/utilization.tcl $(FLOW_LEVEL_DIR)/floorplan.tcl
+$(STAMPS)/floorplan: $(SYNTH_NETLIST) $(SDC_FILE) $(SDC_INCLUDES) $(FLOORPLAN_SCRIPTS) FORCE
+	$(call stamp,$(FLOORPLAN_SETTINGS))
+
+$(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/2_floorplan.def &: $(STAMPS)/floorplan
+	$(call logged,$(PNR) flow/scripts/2_floorplan.tcl,2_floorplan)
+	@grep -E "^(core|die|utilization|channels)" $(REPORTS_DIR)/2_floorplan.utilization.txt
+
+# power grid
+PDN_SETTINGS := PDN_STRAP_PITCH PDN_PIN_LAYER
+$(STAMPS)/pdn: $(RESULTS_DIR)/2_floorplan.odb flow/scripts/3_pdn.tcl flow/scripts/load.tcl FORCE
+	$(call stamp,$(PDN_SETTINGS))
+
+$(RESULTS_DIR)/3_pdn.odb $(RESULTS_DIR)/3_pdn.def &: $(STAMPS)/pdn
+	$(call logged,$(PNR) flow/scripts/3_pdn.tcl,3_pdn)
+
+# placement, scan stitching and design repair
+PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAIN_MAX DONT_USE_CELLS
+PLACE_SCRIPTS := flow/scripts/4_place.tcl flow/scripts/load.tcl flow/scripts/scan_stitch.tcl flow/scripts/utilization.tcl
+$(STAMPS)/place: $(RESULTS_DIR)/3_pdn.odb $(SDC_FILE) $(SDC_INCLUDES) $(PLACE_SCRIPTS) FORCE
+	$(call stamp,$(PLACE_SETTINGS))
+
+$(RESULTS_DIR)/4_place.odb $(RESULTS_DIR)/4_place.def &: $(STAMPS)/place
+	$(call logged,$(PNR) flow/scripts/4_place.tcl,4_place)
+	@grep -E "^(wns|tns|utilization)" $(REPORTS_DIR)/4_place.summary.txt
+
+# layout picture, drawn by the open viewer from the DEF
+$(STAMPS)/picture: $(RESULTS_DIR)/4_place.def flow/scripts/picture.tcl FORCE
+	$(call stamp,)
+
+$(REPORTS_DIR)/4_place.png: $(STAMPS)/picture
+	$(call logged,env STAGE_DEF=$(RESULTS_DIR)/4_place.def IMAGE=$@ $(PICTURE) flow/scripts/picture.tcl,4_place_picture)
+
+endif
