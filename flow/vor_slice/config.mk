@@ -25,8 +25,9 @@ export TAP_DISTANCE := 30
 export IO_PLACER_H := M4
 export IO_PLACER_V := M5
 
-# power grid
-export PDN_STRAP_PITCH := 5.4
+# power grid: straps at 2.7 um hold the estimated static drop near 0.5%,
+# under the slice's share of 0.6%; at 5.4 um it was 1.0%
+export PDN_STRAP_PITCH := 2.7
 export PDN_PIN_LAYER := M6
 
 # placement
