@@ -80,6 +80,9 @@ module vor_slice
   logic                            write_go;
   logic [NUM_SETS-1:0]             read_on;
   logic [NUM_SETS-1:0]             write_on;
+  logic [NUM_SETS-1:0]             read_candidate;
+  logic [NUM_SETS-1:0]             write_candidate;
+  logic [2**GROUP_W-1:0]           head_group;
   logic [BANKS-1:0][7:0]           read_address;
   logic [7:0]                      write_address;
   logic                            finish_valid;
@@ -174,6 +177,7 @@ module vor_slice
     .head_valid(head_valid),
     .head_read(head_read),
     .head_slot(head_slot),
+    .head_group(head_group),
     .st_credit(st_credit)
   );
 
@@ -206,6 +210,7 @@ module vor_slice
     .head_valid(head_valid),
     .head_read(head_read),
     .head_slot(head_slot),
+    .head_group(head_group),
     .request_pop(request_pop),
     .queue_valid(queue_valid),
     .queue_comp(queue_comp),
@@ -214,6 +219,8 @@ module vor_slice
     .write_go(write_go),
     .read_on(read_on),
     .write_on(write_on),
+    .read_candidate(read_candidate),
+    .write_candidate(write_candidate),
     .read_address(read_address),
     .write_address(write_address),
     .finish_valid(finish_valid),
@@ -231,7 +238,9 @@ module vor_slice
       .scan_en(scan_en),
       .read_on(read_on),
       .write_on(write_on),
-      .write_enable(queue_enable[b]),
+      .read_candidate(read_candidate),
+      .write_candidate(write_candidate),
+      .write_bank(queue_enable[b]),
       .read_address(read_address[b]),
       .write_address(write_address),
       .write_data(queue_data[b]),

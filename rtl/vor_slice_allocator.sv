@@ -1,9 +1,8 @@
-// Slot allocator: hold bit and reference count of every group.
-// Reads and releases act in the cycle after they arrive on rq_*, the read's
-// count first, so a release never frees a group under a read that has
-// reached the slice. A free group has neither hold nor count, and one of
-// them is offered on sm_grp_*, from the other set than the last offer when
-// both sets have one.
+// Slot allocator: the hold bit and reference count of every group.
+// A read and a release act in the cycle after they arrive on rq_*, the read's
+// count first, so a release never frees a group under a read that has reached
+// the slice. A group with neither hold nor count is free, and one is offered
+// on sm_grp_*, from the other set than the last offer where both have one.
 module vor_slice_allocator
   import vor_pkg::*;
 (

@@ -4,19 +4,21 @@
 module vor_slice_read_path
   import vor_pkg::*;
 (
-  input  logic                       clk,
-  input  logic                       rst_n,
-  input  logic                       scan_en,
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
 
-  // beat information, loaded on the edge that loads the capture registers
-  input  logic                       capture_valid,
-  input  logic                       capture_beat,
-  input  logic [3:0]                 capture_rotate,
+  // the beat that the banks capture at the next edge
+  input  logic                        capture_valid,
+  input  logic                        capture_beat,
+  input  logic [3:0]                  capture_rotate,
+
+  // the banks' capture registers
   input  logic [BANKS-1:0][DWORD-1:0] capture_data,
 
-  output logic                       rb_valid,
-  output logic                       rb_beat,
-  output logic [BEAT_W-1:0]          rb_data
+  output logic                        rb_valid,
+  output logic                        rb_beat,
+  output logic [BEAT_W-1:0]           rb_data
 );
 
   logic                        held_valid;

@@ -1,24 +1,26 @@
 // Request queue of the read path.
 // Requests are stored in arrival order with the oldest always in entry 0, so
-// the scheduler reads the head straight from a register. Entries move down
-// one place when the head leaves, and every departure returns one credit.
+// the scheduler reads the head straight from a register, and the head's
+// group is also kept one-hot for the write interlock. Entries move down one
+// place when the head leaves, and every departure returns one credit.
 module vor_slice_request_queue
   import vor_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              scan_en,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
 
-  input  logic              rq_valid,
-  input  logic              rq_read,
-  input  logic [SLOT_W-1:0] rq_slot,
+  input  logic                  rq_valid,
+  input  logic                  rq_read,
+  input  logic [SLOT_W-1:0]     rq_slot,
 
-  input  logic              pop,
+  input  logic                  pop,
 
-  output logic              head_valid,
-  output logic              head_read,
-  output logic [SLOT_W-1:0] head_slot,
-  output logic              st_credit
+  output logic                  head_valid,
+  output logic                  head_read,
+  output logic [SLOT_W-1:0]     head_slot,
+  output logic [2**GROUP_W-1:0] head_group,
+  output logic                  st_credit
 );
 
   localparam int ENTRY_W = 1 + SLOT_W;
@@ -77,6 +79,20 @@ module vor_slice_request_queue
       stored <= load_incoming ? incoming : shifted;
 
     assign entry[i] = stored;
+
+    if (i == 0) begin : g_head
+      logic [GROUP_W-1:0]    next_group;
+      logic [2**GROUP_W-1:0] group;
+
+      assign next_group = load_incoming ? rq_slot[SLOT_W-1:5] : shifted[SLOT_W-1:5];
+
+      always_ff @(posedge entry_clk) begin
+        for (int g = 0; g < 2**GROUP_W; g++)
+          group[g] <= next_group == GROUP_W'(g);
+      end
+
+      assign head_group = group;
+    end
   end
 
   assign head_valid = valid[0];

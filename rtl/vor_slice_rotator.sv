@@ -80,7 +80,7 @@ module vor_slice_rotator
 
     vor_clock_gate u_gate (
       .clk(clk),
-      .enable(advance & rotated_enable[b]),
+      .enable(advance),
       .test_enable(scan_en),
       .gated_clk(word_clk)
     );

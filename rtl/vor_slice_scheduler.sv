@@ -1,9 +1,8 @@
-// Set scheduler: one access per set and cycle, for a read beat or a write.
-// A record read takes its set for two cycles, beat 0 then beat 1, and goes
-// ahead of a write to that set, so a write can use the other set meanwhile.
-// A read waits while its group has an accepted write that has not left the
-// write queue. A write that has waited 16 cycles holds back the next read of
-// its set for one cycle.
+// Set scheduler: one access per set and cycle, a read beat or a write.
+// A record read holds its set for two cycles and goes ahead of a write to
+// that set, while a write to the other set goes alongside. A read waits while
+// its group has an accepted write that is not yet in its SRAM, and a write
+// that has waited 16 cycles holds back the next read of its set for a cycle.
 module vor_slice_scheduler
   import vor_pkg::*;
 (
@@ -22,6 +21,7 @@ module vor_slice_scheduler
   input  logic                           head_valid,
   input  logic                           head_read,
   input  logic [SLOT_W-1:0]              head_slot,
+  input  logic [2**GROUP_W-1:0]          head_group,
   output logic                           request_pop,
 
   input  logic                           queue_valid,
@@ -32,6 +32,8 @@ module vor_slice_scheduler
 
   output logic [NUM_SETS-1:0]            read_on,
   output logic [NUM_SETS-1:0]            write_on,
+  output logic [NUM_SETS-1:0]            read_candidate,
+  output logic [NUM_SETS-1:0]            write_candidate,
   output logic [BANKS-1:0][7:0]          read_address,
   output logic [7:0]                     write_address,
 
@@ -46,11 +48,11 @@ module vor_slice_scheduler
 
   localparam int PENDING_W = 3;
 
-  logic                               arrival_valid;
-  logic [GROUP_W-1:0]                 arrival_group;
+  logic [2**GROUP_W-1:0]              arrival;
+  logic                               written_valid;
+  logic [GROUP_W-1:0]                 written_group;
   logic [GROUPS-1:0][PENDING_W-1:0]   pending;
-  logic [2**GROUP_W-1:0]              pending_lookup;
-  logic [GROUP_W-1:0]                 head_group;
+  logic [2**GROUP_W-1:0]              busy;
   logic [3:0]                         head_pair;
   logic                               read_set;
   logic                               queue_set;
@@ -65,7 +67,6 @@ module vor_slice_scheduler
   logic [2*NUM_SETS-1:0]              issue_select;
   logic [3:0]                         issue_rotate;
 
-  assign head_group = head_slot[SLOT_W-1:5];
   assign head_pair = head_slot[4:1];
 
   if (NUM_SETS > 1) begin : g_two_sets
@@ -76,51 +77,61 @@ module vor_slice_scheduler
     assign queue_set = 1'b0;
   end
 
-  // writes accepted last cycle, before they are counted below
+  // write accepted last cycle, one-hot by group
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival <= '0;
+    end else begin
+      for (int g = 0; g < 2**GROUP_W; g++)
+        arrival[g] <= sm_wr_valid & sm_wr_ready & (sm_wr_group == GROUP_W'(g));
+    end
+  end
+
+  // The count of a write drops one cycle after it leaves the queue, while it
+  // stands in the bank flops. This keeps the write queue's pop out of the
+  // count update.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      arrival_valid <= 1'b0;
+      written_valid <= 1'b0;
     else
-      arrival_valid <= sm_wr_valid & sm_wr_ready;
+      written_valid <= write_go;
   end
 
   always_ff @(posedge clk)
-    arrival_group <= sm_wr_group;
+    written_group <= queue_group;
 
-  // writes per group between acceptance and the bank flops
+  // writes per group between acceptance and the SRAM
   for (genvar g = 0; g < GROUPS; g++) begin : g_pending
-    logic arrived;
     logic written;
     logic dropped;
 
-    assign arrived = arrival_valid & (arrival_group == GROUP_W'(g));
-    assign written = write_go & (queue_group == GROUP_W'(g));
+    assign written = written_valid & (written_group == GROUP_W'(g));
     assign dropped = drop_valid & (drop_group == GROUP_W'(g));
 
     always_ff @(posedge clk) begin
       if (!rst_n)
         pending[g] <= '0;
       else
-        pending[g] <= pending[g] + PENDING_W'(arrived) - PENDING_W'(written) - PENDING_W'(dropped);
+        pending[g] <= pending[g] + PENDING_W'(arrival[g]) - PENDING_W'(written) - PENDING_W'(dropped);
     end
 
     a_pending_no_overflow: assert property (
-      @(posedge clk) disable iff (!rst_n) !(arrived && (pending[g] == '1))
+      @(posedge clk) disable iff (!rst_n) !(arrival[g] && (pending[g] == '1))
     );
 
     a_pending_no_underflow: assert property (
       @(posedge clk) disable iff (!rst_n)
-        (PENDING_W'(written) + PENDING_W'(dropped)) <= pending[g] + PENDING_W'(arrived)
+        (PENDING_W'(written) + PENDING_W'(dropped)) <= pending[g] + PENDING_W'(arrival[g])
     );
   end
 
   always_comb begin
-    pending_lookup = '0;
+    busy = arrival;
     for (int g = 0; g < GROUPS; g++)
-      pending_lookup[g] = pending[g] != '0;
+      busy[g] = busy[g] | (pending[g] != '0);
   end
 
-  assign interlock = pending_lookup[head_group] | (arrival_valid & (arrival_group == head_group));
+  assign interlock = |(head_group & busy);
 
   // read beats
   assign starved = queue_valid & queue_waited & (queue_set == read_set);
@@ -136,19 +147,23 @@ module vor_slice_scheduler
   end
 
   assign finish_valid = second_beat;
-  assign finish_group = head_group;
+  assign finish_group = head_slot[SLOT_W-1:5];
 
   // set use
+  assign write_go = queue_valid & ~(read_active & (read_set == queue_set));
+
+  // The candidates come straight from registers and cover every access of
+  // the cycle, so they can open the clock gates of the bank flops early.
   for (genvar s = 0; s < NUM_SETS; s++) begin : g_set
     assign read_on[s] = read_active & (read_set == 1'(s));
     assign write_on[s] = write_go & (queue_set == 1'(s));
+    assign read_candidate[s] = head_valid & head_read & (read_set == 1'(s));
+    assign write_candidate[s] = queue_valid & (queue_set == 1'(s));
   end
-
-  assign write_go = queue_valid & ~(read_active & (read_set == queue_set));
 
   // bank addresses: bank b reads component (b - k) mod 16 of the beat
   for (genvar b = 0; b < BANKS; b++) begin : g_address
-    assign read_address[b] = {head_group[2:0], second_beat, 4'(b) - head_pair};
+    assign read_address[b] = {head_slot[7:5], second_beat, 4'(b) - head_pair};
   end
 
   assign write_address = {queue_group[2:0], queue_comp};
@@ -179,7 +194,12 @@ module vor_slice_scheduler
 
   // cross-check of the write counts against the queue head
   a_no_read_past_write: assert property (
-    @(posedge clk) disable iff (!rst_n) start |-> !(queue_valid && (queue_group == head_group))
+    @(posedge clk) disable iff (!rst_n)
+      start |-> !(queue_valid && (queue_group == head_slot[SLOT_W-1:5]))
+  );
+
+  a_head_group_one_hot: assert property (
+    @(posedge clk) disable iff (!rst_n) head_valid |-> $onehot(head_group)
   );
 
   a_beat1_follows: assert property (

@@ -1,9 +1,8 @@
 // SM write port, group check and first rotator stage.
-// A write is captured with a snapshot of the hold bits as they stood in its
-// own cycle, so the check gives the same answer however long the input
-// register is held. A write that fails the check is dropped and reported.
-// The first stage rotates the lane pairs by comp[1:0], and sm_wr_ready falls
-// early enough that every accepted write fits in the stages and the queue.
+// A write is captured with a snapshot of the hold bits of its own cycle, so
+// the check gives one answer however long the input register is held, and a
+// write that fails it is dropped and reported. sm_wr_ready falls early enough
+// that every accepted write fits in the stages and the write queue.
 module vor_slice_write_path
   import vor_pkg::*;
 #(
@@ -176,14 +175,13 @@ module vor_slice_write_path
     stage1_group <= input_group;
   end
 
-  // only words with an active lane pair are loaded
   for (genvar j = 0; j < BANKS; j++) begin : g_stage1_word
     logic              word_clk;
     logic [WORD_W-1:0] word;
 
     vor_clock_gate u_gate (
       .clk(clk),
-      .enable(advance & rotated_enable[j]),
+      .enable(advance),
       .test_enable(scan_en),
       .gated_clk(word_clk)
     );

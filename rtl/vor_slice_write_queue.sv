@@ -1,8 +1,8 @@
 // Write queue between the rotator and the bank flops.
-// Writes leave in the order they arrived, at most one a cycle, when the set
-// scheduler gives the head its set. Each entry keeps the rotated words with
-// their bank enables, so a word is stored beside the bank it will write, and
-// counts the cycles since it arrived, up to WAIT_LIMIT.
+// Writes leave in arrival order, at most one a cycle, when the set scheduler
+// gives the head its set. Each word of an entry is stored beside the bank
+// that it will write, and each entry counts its cycles in the queue up to
+// WAIT_LIMIT for the scheduler's write priority.
 module vor_slice_write_queue
   import vor_pkg::*;
 #(
@@ -41,7 +41,7 @@ module vor_slice_write_queue
   logic [DEPTH-1:0][BANKS-1:0]  entry_enable;
   logic [DEPTH-1:0][4:0]        entry_comp;
   logic [DEPTH-1:0][GROUP_W-1:0] entry_group;
-  logic [DEPTH-1:0]             entry_waited;
+  logic [DEPTH-1:0]              entry_waited;
 
   assign full = count == COUNT_W'(DEPTH);
   assign head_valid = count != '0;
@@ -101,9 +101,19 @@ module vor_slice_write_queue
     assign entry_waited[e] = age == WAIT_W'(WAIT_LIMIT);
   end
 
-  // the data of an entry is held per bank word, next to the bank
+  // The data of an entry is held per bank word, next to the bank. Each bank
+  // keeps its own copy of the read pointer, so that the wide head select
+  // stays local and off the pointer that the control fields use.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [DEPTH-1:0][WORD_W-1:0] word;
+    logic [DEPTH-1:0]             word_pointer;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        word_pointer <= DEPTH'(1);
+      else if (pop)
+        word_pointer <= {word_pointer[DEPTH-2:0], word_pointer[DEPTH-1]};
+    end
 
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
       logic              word_clk;
@@ -125,7 +135,7 @@ module vor_slice_write_queue
     always_comb begin
       head_data[b] = '0;
       for (int e = 0; e < DEPTH; e++)
-        head_data[b] = head_data[b] | (word[e] & {WORD_W{read_pointer[e]}});
+        head_data[b] = head_data[b] | (word[e] & {WORD_W{word_pointer[e]}});
     end
   end
 
