@@ -1,0 +1,306 @@
+// Beat merger. Each slice's beats are written straight from its return
+// pipeline into that slice's records, which it fills in request order. A queue
+// in grant order names the record of each setup beat (the arbiter picks it at
+// the grant), or none, and when its head is complete, beat 0 from the store and
+// beat 1 from the store or the return pipeline go together into the setup
+// output register.
+module vor_top_merger import vor_pkg::*; #(
+  parameter int ORDER_DEPTH = 16,
+  localparam int INDEX_W = $clog2(MERGE_RECORDS)
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
+  input  logic [SLICES-1:0]              beat_valid,
+  input  logic [SLICES-1:0]              beat_number,
+  input  logic [SLICES-1:0][BEAT_W-1:0]  beat_data,
+  input  logic                           order_valid,
+  input  logic                           order_rec,
+  input  logic [1:0]                     order_slice,
+  input  logic [INDEX_W-1:0]             order_index,
+  input  logic [2:0]                     order_pos,
+  input  logic                           order_last,
+  input  logic [5:0]                     order_src,
+  output logic                           su_valid,
+  input  logic                           su_ready,
+  output logic                           su_rec,
+  output logic [RECORD_W-1:0]            su_data,
+  output logic [2:0]                     su_pos,
+  output logic [5:0]                     su_src,
+  output logic                           su_last,
+  output logic [SLICES-1:0]              record_freed,
+  output logic                           order_popped,
+  output logic                           record_taken
+);
+
+  localparam int RECORDS = SLICES * MERGE_RECORDS;
+  localparam int ENTRY_W = 1 + 2 + INDEX_W + 3 + 1 + 6;
+  localparam int ORDER_COUNT_W = $clog2(ORDER_DEPTH + 1);
+
+  logic take;
+
+  // record store
+  logic [INDEX_W-1:0]             fill_index [SLICES];
+  logic [RECORDS-1:0]             have_low;
+  logic [RECORDS-1:0]             have_high;
+  logic [RECORDS-1:0]             write_high;
+  logic [RECORDS-1:0]             head_record;
+  logic [RECORDS-1:0][BEAT_W-1:0] low_half;
+  logic [RECORDS-1:0][BEAT_W-1:0] high_half;
+
+  for (genvar s = 0; s < SLICES; s++) begin : slice
+    for (genvar i = 0; i < MERGE_RECORDS; i++) begin : record
+      localparam int R = s * MERGE_RECORDS + i;
+
+      logic              write_low;
+      logic              low_clk;
+      logic              high_clk;
+      logic [BEAT_W-1:0] low_beat;
+      logic [BEAT_W-1:0] high_beat;
+
+      assign write_low = beat_valid[s] && !beat_number[s] && fill_index[s] == INDEX_W'(i);
+      assign write_high[R] = beat_valid[s] && beat_number[s] && fill_index[s] == INDEX_W'(i);
+
+      vor_clock_gate u_low_gate (
+        .clk(clk),
+        .enable(write_low),
+        .test_enable(scan_en),
+        .gated_clk(low_clk)
+      );
+
+      vor_clock_gate u_high_gate (
+        .clk(clk),
+        .enable(write_high[R]),
+        .test_enable(scan_en),
+        .gated_clk(high_clk)
+      );
+
+      always_ff @(posedge low_clk)
+        low_beat <= beat_data[s];
+
+      always_ff @(posedge high_clk)
+        high_beat <= beat_data[s];
+
+      assign low_half[R] = low_beat;
+      assign high_half[R] = high_beat;
+
+      // leaving wins over a beat 1 that arrives for the same record
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          have_low[R] <= 1'b0;
+          have_high[R] <= 1'b0;
+        end else if (take && head_record[R]) begin
+          have_low[R] <= 1'b0;
+          have_high[R] <= 1'b0;
+        end else begin
+          have_low[R] <= have_low[R] || write_low;
+          have_high[R] <= have_high[R] || write_high[R];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        fill_index[s] <= '0;
+      else if (beat_valid[s] && beat_number[s])
+        fill_index[s] <= (fill_index[s] == INDEX_W'(MERGE_RECORDS - 1)) ? '0 : fill_index[s] + 1'b1;
+    end
+
+    beat_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+      beat_valid[s] |-> beat_number[s] == have_low[s * MERGE_RECORDS + int'(fill_index[s])])
+      else $error("vor_top_merger: beat out of order from slice %0d", s);
+  end
+
+  // order queue
+  logic [ENTRY_W-1:0]       order_head;
+  logic [ORDER_COUNT_W-1:0] order_count;
+  logic                     next_load;
+  logic                     head_load;
+
+  vor_top_fifo #(
+    .WIDTH(ENTRY_W),
+    .DEPTH(ORDER_DEPTH)
+  ) u_order (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push(order_valid),
+    .push_data({order_rec, order_slice, order_index, order_pos, order_last, order_src}),
+    .pop(next_load),
+    .head(order_head),
+    .count(order_count)
+  );
+
+  // next entry, decoded, so that the head and its selects load from flops
+  logic               next_valid;
+  logic               next_rec;
+  logic [RECORDS-1:0] next_record;
+  logic [SLICES-1:0]  next_slice;
+  logic [2:0]         next_pos;
+  logic               next_last;
+  logic [5:0]         next_src;
+  logic               entry_rec;
+  logic [1:0]         entry_slice;
+  logic [INDEX_W-1:0] entry_index;
+  logic [2:0]         entry_pos;
+  logic               entry_last;
+  logic [5:0]         entry_src;
+  logic               next_clk;
+
+  assign {entry_rec, entry_slice, entry_index, entry_pos, entry_last, entry_src} = order_head;
+  assign next_load = order_count != '0 && (!next_valid || head_load);
+
+  vor_clock_gate u_next_gate (
+    .clk(clk),
+    .enable(next_load),
+    .test_enable(scan_en),
+    .gated_clk(next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_rec <= entry_rec;
+    next_record <= entry_rec ? RECORDS'(1) << (int'(entry_slice) * MERGE_RECORDS + int'(entry_index)) : '0;
+    next_slice <= entry_rec ? SLICES'(1) << entry_slice : '0;
+    next_pos <= entry_pos;
+    next_last <= entry_last;
+    next_src <= entry_src;
+  end
+
+  // head of the order
+  logic               head_valid;
+  logic               head_rec;
+  logic [SLICES-1:0]  head_slice;
+  logic [2:0]         head_pos;
+  logic               head_last;
+  logic [5:0]         head_src;
+  logic               head_clk;
+
+  assign head_load = next_valid && (!head_valid || take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+      head_valid <= 1'b0;
+    end else begin
+      next_valid <= next_load || (next_valid && !head_load);
+      head_valid <= head_load || (head_valid && !take);
+    end
+  end
+
+  vor_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_rec <= next_rec;
+    head_record <= next_record;
+    head_slice <= next_slice;
+    head_pos <= next_pos;
+    head_last <= next_last;
+    head_src <= next_src;
+  end
+
+  // Where beat 1 of the head comes from is registered, so the 512-bit
+  // select fans out straight from flops: the store once beat 1 is in it,
+  // else the return pipeline. Both outcomes are formed ahead of head_load,
+  // which comes late from su_ready.
+  logic [RECORDS-1:0] high_present;
+  logic [RECORDS-1:0] stay_stored;
+  logic [RECORDS-1:0] load_stored;
+  logic [RECORDS-1:0] high_stored;
+  logic [SLICES-1:0]  high_live;
+
+  assign high_present = have_high | write_high;
+  assign stay_stored = head_record & high_present;
+  assign load_stored = next_record & high_present;
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      high_stored <= load_stored;
+      high_live <= load_stored == '0 ? next_slice : '0;
+    end else begin
+      high_stored <= stay_stored;
+      high_live <= stay_stored == '0 ? head_slice : '0;
+    end
+  end
+
+  // complete when beat 0 is stored and beat 1 is stored or arriving
+  logic head_have_low;
+  logic head_have_high;
+  logic head_arriving;
+  logic head_ready;
+
+  assign head_have_low = (head_record & have_low) != '0;
+  assign head_have_high = high_stored != '0;
+  assign head_arriving = (head_slice & beat_valid & beat_number) != '0;
+  assign head_ready = head_valid && (!head_rec || (head_have_low && (head_have_high || head_arriving)));
+  assign take = head_ready && (!su_valid || su_ready);
+
+  // record select
+  logic [BEAT_W-1:0] low_select;
+  logic [BEAT_W-1:0] high_select;
+
+  always_comb begin
+    low_select = '0;
+    high_select = '0;
+    for (int r = 0; r < RECORDS; r++) begin
+      low_select |= {BEAT_W{head_record[r]}} & low_half[r];
+      high_select |= {BEAT_W{high_stored[r]}} & high_half[r];
+    end
+    for (int s = 0; s < SLICES; s++)
+      high_select |= {BEAT_W{high_live[s]}} & beat_data[s];
+  end
+
+  // setup output register
+  logic data_clk;
+  logic side_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      su_valid <= 1'b0;
+      record_freed <= '0;
+      order_popped <= 1'b0;
+      record_taken <= 1'b0;
+    end else begin
+      su_valid <= take || (su_valid && !su_ready);
+      record_freed <= {SLICES{take}} & head_slice;
+      order_popped <= take;
+      record_taken <= su_valid && su_ready && su_rec;
+    end
+  end
+
+  vor_clock_gate u_side_gate (
+    .clk(clk),
+    .enable(take || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(side_clk)
+  );
+
+  always_ff @(posedge side_clk) begin
+    if (!rst_n) begin
+      su_rec <= 1'b0;
+      su_pos <= '0;
+      su_last <= 1'b0;
+      su_src <= '0;
+    end else begin
+      su_rec <= head_rec;
+      su_pos <= head_pos;
+      su_last <= head_last;
+      su_src <= head_src;
+    end
+  end
+
+  vor_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(take && head_rec),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk)
+    su_data <= {high_select, low_select};
+
+endmodule
