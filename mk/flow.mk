@@ -23,9 +23,8 @@ export TAP_CELL_NAME := TAPCELL_ASAP7_75t_L
 # flops come in by the swap after the floorplan.
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*
 
-# slices use M1 to M6 for signals and supplies
+# signals above the M1 pins; each level sets its top layer
 export MIN_ROUTING_LAYER := M2
-export MAX_ROUTING_LAYER := M6
 
 BUILD_ROOT := build
 SYNTH_DIR := $(BUILD_ROOT)/synth
@@ -46,15 +45,15 @@ export SYNTH_SDC := $(SYNTH_DIR)/$(LEVEL).sdc
 export SYNTH_STAGES := $(SYNTH_DIR)/$(LEVEL).stages
 endif
 
-.PHONY: FORCE
-FORCE:
+.PHONY: flow-force
+flow-force:
 
 # A stage runs again when the content of its inputs or the value of its
 # settings changes, not their dates: its stamp holds their sums and is
 # rewritten only when these differ.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach v,$(1),'$(v)=$($(v))'); } > $@.new
+	@{ sha256sum $(filter-out flow-force,$^); printf '%s\n' $(foreach v,$(1),'$(v)=$($(v))'); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
 endef
 
@@ -91,7 +90,7 @@ do-picture: $(REPORTS_DIR)/4_place.png
 
 # synthesis
 SYNTH_SETTINGS := DESIGN_NAME SYNTH_BLACKBOXES SYNTH_RESETS LIB_FILES DONT_USE_CELLS TECH_LEF SC_LEF ADDITIONAL_LEFS
-$(STAMPS)/synth: $(VERILOG_FILES) $(SDC_FILE) $(SDC_INCLUDES) tools/synth.tcl FORCE
+$(STAMPS)/synth: $(VERILOG_FILES) $(SDC_FILE) $(SDC_INCLUDES) tools/synth.tcl flow-force
 	$(call stamp,$(SYNTH_SETTINGS))
 
 $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth
@@ -103,9 +102,9 @@ $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth
 	@grep -E "FLOW-040|^cells|^area|worst slack" $(SYNTH_DIR)/$(LEVEL).log
 
 # floorplan, with the scan flops swapped in
-FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_MARGIN FLOORPLAN_BANDS PIN_CHANNEL PLAIN_CHANNEL_MAX MACRO_HALO MACRO_BANK_SET TAP_DISTANCE IO_PLACER_H IO_PLACER_V DONT_USE_CELLS
+FLOORPLAN_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_UTILIZATION CORE_MARGIN FLOORPLAN_BANDS PIN_CHANNEL PLAIN_CHANNEL_MAX MACRO_HALO MACRO_BANK_SET TAP_DISTANCE IO_PLACER_H IO_PLACER_V DONT_USE_CELLS
 FLOORPLAN_SCRIPTS := flow/scripts/2_floorplan.tcl flow/scripts/load.tcl flow/scripts/scan_swap.tcl flow/scripts/utilization.tcl $(FLOW_LEVEL_DIR)/floorplan.tcl
-$(STAMPS)/floorplan: $(SYNTH_NETLIST) $(SDC_FILE) $(SDC_INCLUDES) $(FLOORPLAN_SCRIPTS) FORCE
+$(STAMPS)/floorplan: $(SYNTH_NETLIST) $(SDC_FILE) $(SDC_INCLUDES) $(FLOORPLAN_SCRIPTS) flow-force
 	$(call stamp,$(FLOORPLAN_SETTINGS))
 
 $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/2_floorplan.def &: $(STAMPS)/floorplan
@@ -114,16 +113,16 @@ $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/2_floorplan.def &: $(STAMPS)/floor
 
 # power grid
 PDN_SETTINGS := PDN_STRAP_PITCH PDN_PIN_LAYER
-$(STAMPS)/pdn: $(RESULTS_DIR)/2_floorplan.odb flow/scripts/3_pdn.tcl flow/scripts/load.tcl FORCE
+$(STAMPS)/pdn: $(RESULTS_DIR)/2_floorplan.odb flow/scripts/3_pdn.tcl flow/scripts/load.tcl flow-force
 	$(call stamp,$(PDN_SETTINGS))
 
 $(RESULTS_DIR)/3_pdn.odb $(RESULTS_DIR)/3_pdn.def &: $(STAMPS)/pdn
 	$(call logged,$(PNR) flow/scripts/3_pdn.tcl,3_pdn)
 
 # placement, scan stitching and design repair
-PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAIN_MAX DONT_USE_CELLS
+PLACE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAIN_MAX DONT_USE_CELLS
 PLACE_SCRIPTS := flow/scripts/4_place.tcl flow/scripts/load.tcl flow/scripts/scan_stitch.tcl flow/scripts/utilization.tcl
-$(STAMPS)/place: $(RESULTS_DIR)/3_pdn.odb $(SDC_FILE) $(SDC_INCLUDES) $(PLACE_SCRIPTS) FORCE
+$(STAMPS)/place: $(RESULTS_DIR)/3_pdn.odb $(SDC_FILE) $(SDC_INCLUDES) $(PLACE_SCRIPTS) flow-force
 	$(call stamp,$(PLACE_SETTINGS))
 
 $(RESULTS_DIR)/4_place.odb $(RESULTS_DIR)/4_place.def &: $(STAMPS)/place
@@ -131,7 +130,7 @@ $(RESULTS_DIR)/4_place.odb $(RESULTS_DIR)/4_place.def &: $(STAMPS)/place
 	@grep -E "^(wns|tns|utilization)" $(REPORTS_DIR)/4_place.summary.txt
 
 # layout picture, drawn by the open viewer from the DEF
-$(STAMPS)/picture: $(RESULTS_DIR)/4_place.def flow/scripts/picture.tcl FORCE
+$(STAMPS)/picture: $(RESULTS_DIR)/4_place.def flow/scripts/picture.tcl flow-force
 	$(call stamp,)
 
 $(REPORTS_DIR)/4_place.png: $(STAMPS)/picture

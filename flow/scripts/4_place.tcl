@@ -13,10 +13,15 @@ source flow/scripts/scan_stitch.tcl
 # every port that switches gets a buffer of its own, scan_out too
 buffer_ports
 
-# scan_en is held by case analysis in the functional constraints, and would
-# keep all of its loads on one net without -case_ports
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
+detailed_placement
+
+# Slew repair sizes its buffers for slew alone, which left single ends with a
+# weak buffer on a long wire. A setup repair on the legal placement mends
+# those before the paths are judged.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement
 

@@ -16,5 +16,10 @@ if {$stage_input eq "netlist"} {
 }
 
 read_sdc $::env(SDC_FILE)
+
+# The flow leaves scan_en free, so that repairs buffer it like any other net
+# and see the shift paths too. Sign-off holds it by case analysis in each mode.
+unset_case_analysis [get_ports scan_en]
+
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)

@@ -11,6 +11,9 @@ SDC_INCLUDES := constraints/vor_slice.shared.sdc
 export ADDITIONAL_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
+# signals and supplies stay on M1 to M6, so the top can route M7 over the slice
+export MAX_ROUTING_LAYER := M6
+
 # floorplan: utilization is cell and macro area over the core, cells taken
 # after the scan swap; bands are the least heights north and south of the
 # macros, in um

@@ -10,3 +10,6 @@ SDC_INCLUDES := constraints/vor_top.shared.sdc
 
 export ADDITIONAL_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
 export ADDITIONAL_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+
+# signals up to M7, with M8 and M9 left to the supply mesh
+export MAX_ROUTING_LAYER := M7
