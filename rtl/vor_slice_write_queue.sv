@@ -36,6 +36,7 @@ module vor_slice_write_queue
   localparam int WAIT_W = $clog2(WAIT_LIMIT + 1);
 
   logic                         push;
+  logic [COUNT_W-1:0]           count_next;
   logic [DEPTH-1:0]             write_pointer;
   logic [DEPTH-1:0]             read_pointer;
   logic [DEPTH-1:0][BANKS-1:0]  entry_enable;
@@ -43,18 +44,21 @@ module vor_slice_write_queue
   logic [DEPTH-1:0][GROUP_W-1:0] entry_group;
   logic [DEPTH-1:0]              entry_waited;
 
-  assign full = count == COUNT_W'(DEPTH);
   assign head_valid = count != '0;
   assign push = stage2_valid & ~full;
+  assign count_next = count + COUNT_W'(push) - COUNT_W'(pop);
 
-  // pointers and count
+  // The full flag is a register of its own because it holds the rotator
+  // stages, which stand across the slice in the channels and the north band.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+      full <= 1'b0;
       write_pointer <= DEPTH'(1);
       read_pointer <= DEPTH'(1);
     end else begin
-      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+      count <= count_next;
+      full <= count_next == COUNT_W'(DEPTH);
       if (push)
         write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
       if (pop)
