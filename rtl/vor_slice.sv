@@ -52,6 +52,7 @@ module vor_slice
   logic                            stage1_valid;
   logic [BANKS-1:0]                stage1_enable;
   logic [4:0]                      stage1_comp;
+  logic [3:0]                      stage1_rotate;
   logic [GROUP_W-1:0]              stage1_group;
   logic [BANKS-1:0][2*DWORD-1:0]   stage1_data;
   logic                            stage2_valid;
@@ -118,6 +119,7 @@ module vor_slice
     .stage1_valid(stage1_valid),
     .stage1_enable(stage1_enable),
     .stage1_comp(stage1_comp),
+    .stage1_rotate(stage1_rotate),
     .stage1_group(stage1_group),
     .stage1_data(stage1_data),
     .error_unheld(error_unheld),
@@ -132,6 +134,7 @@ module vor_slice
     .stage1_valid(stage1_valid),
     .stage1_enable(stage1_enable),
     .stage1_comp(stage1_comp),
+    .stage1_rotate(stage1_rotate),
     .stage1_group(stage1_group),
     .stage1_data(stage1_data),
     .queue_full(queue_full),

@@ -9,6 +9,7 @@ module vor_slice_rotator
   input  logic                          stage1_valid,
   input  logic [BANKS-1:0]              stage1_enable,
   input  logic [4:0]                    stage1_comp,
+  input  logic [3:0]                    stage1_rotate,
   input  logic [GROUP_W-1:0]            stage1_group,
   input  logic [BANKS-1:0][2*DWORD-1:0] stage1_data,
 
@@ -35,21 +36,12 @@ module vor_slice_rotator
   // rotate by 4 * comp[3:2], which completes the rotation to bank (k + c) mod 16
   for (genvar b = 0; b < BANKS; b++) begin : g_rotate
     always_comb begin
-      case (stage1_comp[3:2])
-        2'd0: rotated_data[b] = stage1_data[b];
-        2'd1: rotated_data[b] = stage1_data[(b + BANKS - 4) % BANKS];
-        2'd2: rotated_data[b] = stage1_data[(b + BANKS - 8) % BANKS];
-        default: rotated_data[b] = stage1_data[(b + BANKS - 12) % BANKS];
-      endcase
-    end
-
-    always_comb begin
-      case (stage1_comp[3:2])
-        2'd0: rotated_enable[b] = stage1_enable[b];
-        2'd1: rotated_enable[b] = stage1_enable[(b + BANKS - 4) % BANKS];
-        2'd2: rotated_enable[b] = stage1_enable[(b + BANKS - 8) % BANKS];
-        default: rotated_enable[b] = stage1_enable[(b + BANKS - 12) % BANKS];
-      endcase
+      rotated_data[b] = '0;
+      rotated_enable[b] = 1'b0;
+      for (int r = 0; r < 4; r++) begin
+        rotated_data[b] = rotated_data[b] | (stage1_data[(b + BANKS - 4 * r) % BANKS] & {WORD_W{stage1_rotate[r]}});
+        rotated_enable[b] = rotated_enable[b] | (stage1_enable[(b + BANKS - 4 * r) % BANKS] & stage1_rotate[r]);
+      end
     end
   end
 

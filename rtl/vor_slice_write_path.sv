@@ -28,6 +28,7 @@ module vor_slice_write_path
   output logic                             stage1_valid,
   output logic [BANKS-1:0]                 stage1_enable,
   output logic [4:0]                       stage1_comp,
+  output logic [3:0]                       stage1_rotate,
   output logic [GROUP_W-1:0]               stage1_group,
   output logic [BANKS-1:0][2*DWORD-1:0]    stage1_data,
 
@@ -169,10 +170,14 @@ module vor_slice_write_path
     .gated_clk(stage1_control_clk)
   );
 
+  // comp[3:2] goes on one-hot, because it selects across all 1,024 bits of
+  // the second stage
   always_ff @(posedge stage1_control_clk) begin
     stage1_enable <= rotated_enable;
     stage1_comp <= input_comp;
     stage1_group <= input_group;
+    for (int r = 0; r < 4; r++)
+      stage1_rotate[r] <= input_comp[3:2] == 2'(r);
   end
 
   for (genvar j = 0; j < BANKS; j++) begin : g_stage1_word
