@@ -441,7 +441,7 @@ module vor_top import vor_pkg::*; (
 
   // An isolated record (nothing else in flight, every credit home, setup
   // register empty) must be on the setup port within 10 cycles of its grant.
-  record_bound: assert property (@(posedge clk) disable iff (!core_rst_n)
+  record_bound: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     $past(u_arbiter.grant
       && u_arbiter.head_read != '0
       && u_arbiter.outstanding == '0

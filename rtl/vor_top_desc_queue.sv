@@ -126,28 +126,66 @@ module vor_top_desc_queue import vor_pkg::*; (
   assign commit_next = commit_ptr + 1'b1;
   assign read_next = read_ptr + 1'b1;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // pointers and the stored count
+  logic commit_clk;
+  logic read_clk;
+  logic stored_clk;
+
+  vor_clock_gate u_commit_gate (
+    .clk(clk),
+    .enable(write_go || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
+    if (!rst_n)
       commit_ptr <= '0;
+    else
+      commit_ptr <= commit_next;
+  end
+
+  vor_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_go || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!rst_n)
       read_ptr <= '0;
+    else
+      read_ptr <= read_next;
+  end
+
+  vor_clock_gate u_stored_gate (
+    .clk(clk),
+    .enable(write_go != read_go || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(stored_clk)
+  );
+
+  always_ff @(posedge stored_clk) begin
+    if (!rst_n) begin
       stored <= '0;
       readable <= 1'b0;
+    end else if (write_go) begin
+      stored <= stored_up;
+      readable <= 1'b1;
+    end else begin
+      stored <= stored_down;
+      readable <= !stored_single;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       in_flight <= 1'b0;
       flight_odd <= 1'b0;
       pd_ready <= 1'b0;
       accepted <= 1'b0;
     end else begin
-      if (write_go)
-        commit_ptr <= commit_next;
-      if (read_go)
-        read_ptr <= read_next;
-      if (write_go && !read_go) begin
-        stored <= stored_up;
-        readable <= 1'b1;
-      end else if (read_go && !write_go) begin
-        stored <= stored_down;
-        readable <= !stored_single;
-      end
       in_flight <= read_go;
       flight_odd <= read_ptr[0];
       pd_ready <= stored <= COUNT_W'(ENTRIES - 4) && buffer_after <= 3'd1;

@@ -60,11 +60,11 @@ module vor_top_fifo #(
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push && !pop |-> count != COUNT_W'(DEPTH))
     else $error("vor_top_fifo: push into a full FIFO");
 
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> count != '0)
     else $error("vor_top_fifo: pop from an empty FIFO");
 

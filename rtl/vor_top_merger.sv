@@ -106,7 +106,7 @@ module vor_top_merger import vor_pkg::*; #(
         fill_index[s] <= (fill_index[s] == INDEX_W'(MERGE_RECORDS - 1)) ? '0 : fill_index[s] + 1'b1;
     end
 
-    beat_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+    beat_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       beat_valid[s] |-> beat_number[s] == have_low[s * MERGE_RECORDS + int'(fill_index[s])])
       else $error("vor_top_merger: beat out of order from slice %0d", s);
   end
