@@ -77,6 +77,7 @@ module vor_top import vor_pkg::*; (
   logic [SLICES-1:0] slice_rst_n;
   logic              core_rst_n;
   logic              apb_rst_n;
+  logic              apb_active;
 
   vor_top_reset u_reset (
     .clk(clk),
@@ -85,7 +86,8 @@ module vor_top import vor_pkg::*; (
     .presetn(presetn),
     .slice_rst_n(slice_rst_n),
     .core_rst_n(core_rst_n),
-    .apb_rst_n(apb_rst_n)
+    .apb_rst_n(apb_rst_n),
+    .apb_active(apb_active)
   );
 
   // descriptor queue
@@ -431,6 +433,7 @@ module vor_top import vor_pkg::*; (
     .descriptor_accepted(desc_accepted),
     .record_taken(record_taken),
     .slice_error(slice_error),
+    .apb_active(apb_active),
     .access_request(access_request),
     .access_index(access_index),
     .access_write(access_write),

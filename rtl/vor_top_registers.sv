@@ -2,6 +2,7 @@
 // APB domain with its index, write flag and data held stable. It takes effect
 // in one cycle, the read value is captured a cycle later, after that cycle's
 // events, and the acknowledge rises with it and falls after the request does.
+// Requests are ignored while the APB domain is in reset.
 module vor_top_registers import vor_pkg::*; (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -9,6 +10,7 @@ module vor_top_registers import vor_pkg::*; (
   input  logic                               descriptor_accepted,
   input  logic                               record_taken,
   input  logic [SLICES-1:0][ERROR_KINDS-1:0] slice_error,
+  input  logic                               apb_active,
   input  logic                               access_request,
   input  logic [3:0]                         access_index,
   input  logic                               access_write,
@@ -32,7 +34,7 @@ module vor_top_registers import vor_pkg::*; (
     .sync_out(request_seen)
   );
 
-  assign access = request_seen && !access_ack && !capture;
+  assign access = request_seen && apb_active && !access_ack && !capture;
   assign write_now = access && access_write;
 
   always_ff @(posedge clk) begin
