@@ -202,7 +202,10 @@ with ``su_rec = 0`` when it reads none. ``su_pos`` marks the positions that
 the beat's record fills (zero when ``su_rec = 0``). On the triangle's last
 beat ``su_last`` is high and ``su_src`` gives, for each position ``p``, the
 previous triangle's position that it keeps (0 to 2), or 3 when the position is
-filled by a record of this triangle. Beats follow descriptor order.
+filled by a record of this triangle. Where the previous triangle named the
+kept reference at several positions, ``su_src`` gives the lowest of them.
+``su_src`` is defined only on ``su_last``, and ``su_data`` only where
+``su_rec`` is high. Beats follow descriptor order.
 
 Example: triangles ``(a, b, c)`` then ``(c, b, d)`` without releases give
 three beats for the first triangle (``su_pos`` of 1, 2 and 4, the last with
@@ -228,7 +231,9 @@ register except ``ID`` lives in the core clock domain, so an access takes a
 handshake across the domains and completes after some ``pclk`` cycles with
 ``apb_ready``. ``apb_slverr`` is high with ``apb_ready`` for an address that
 is not in the table, and for a write to a read-only register, which then has
-no effect. Reads of such an address return zero.
+no effect. Reads of such an address return zero. ``ID``, unmapped addresses
+and writes to read-only registers are answered in the ``pclk`` domain without
+a crossing, also while the core is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -278,10 +283,13 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are asynchronous and each is synchronized inside the
-top. Both must be held low for at least 8 cycles of their own clock. The
-internal core reset reaches every core register, in the slices and the top,
-four ``clk`` edges after ``rst_n`` is sampled, and leaves reset on the same
-edge everywhere.
+top. Both must be held low for at least 8 cycles of their own clock, with
+the clock running. The internal core reset reaches every core register, in
+the slices and the top, through a synchronizer and a pipeline of equal depth,
+and leaves reset on the same edge everywhere. When ``rst_n`` is first sampled
+low at edge ``E``, the ports are closed from the cycle after edge ``E+4``.
+When it is first sampled high at edge ``F``, they can open from the cycle
+after edge ``F+4``.
 
 Core reset alone (``rst_n`` low, ``presetn`` high): every group becomes free,
 every queue and pipeline is emptied, and the counts and ``ERR_STATUS`` clear.
@@ -361,7 +369,7 @@ effect after that count, so a group is never freed under its own pending
 read. A release of an unheld group is an error and is ignored.
 
 Reads leave the slice in request order. Beat 0 of a read is on ``rb_data``
-four cycles after the cycle in which its request is on ``rq_*`` when the queue
+five cycles after the cycle in which its request is on ``rq_*`` when the queue
 is empty and the set is free, and beat 1 follows in the next cycle.
 ``st_credit`` pulses once for each request, when it leaves the queue.
 

@@ -1,0 +1,54 @@
+Integration notes
+=================
+
+These notes are for the chip team that places Caorle-VOR. The block is
+``vor_top``, a hard macro about 1,000 x 300 um with four hardened slices
+inside, and it is delivered as GDS, LEF, Liberty for the slow, typical and
+fast corners, the routed netlist, SPEF and the constraints of both modes.
+
+Placement and pins
+------------------
+
+The SM ports sit on the north edge, each group above its own slice (SM 0 at
+the west end). ``so_in`` enters on the north edge and ``so_out`` leaves on the
+south edge, 128 bits over each slice, so the stream-output bus runs straight
+through from the primitive distributor to the L2 crossbar port. The setup
+port leaves at the centre of the south edge, and ``clk`` enters beside it.
+APB, the descriptor port, ``rst_n`` and the scan ports enter from the west.
+Signals use M1 to M7. M8 and M9 carry the supply mesh, which is fed from the
+chip's bump array.
+
+Clocks and resets
+-----------------
+
+``clk`` is the 1.5 GHz geometry clock and ``pclk`` the 100 MHz APB clock. The
+two are asynchronous, and every crossing between them inside the block is
+synchronized. ``rst_n`` and ``presetn`` can be asserted and released at any
+time; each is synchronized inside, and each must stay low for at least eight
+cycles of its clock while that clock runs. The core leaves reset four ``clk``
+edges after ``rst_n`` rises, and its ports stay closed until then.
+
+Timing at the boundary
+----------------------
+
+The block's budgets assume that the outside logic uses 270 ps of each SM port
+cycle, 300 ps of the setup and descriptor ports, 330 ps of the feedthrough and
+4 ns of the APB cycle. Every port is registered inside, so the remaining time
+belongs to the block. The feedthrough takes exactly two cycles from
+``so_in`` to ``so_out``.
+
+Scan
+----
+
+In scan shift ``scan_en`` is high and both clocks run at 200 MHz. The chains
+are listed in the interface specification: the top's own chains come first,
+then each slice's chains in slice order. Every chain holds flops of one clock
+only and at most 800 flops. The scan flops of ASAP7 have only an inverted
+output, so a chain inverts the data once per flop.
+
+Power
+-----
+
+The block takes one supply, VDD and VSS. Of the 3% of static drop allowed per
+rail, 0.6% is the slices' and 2.4% the top's, with the bumps at a pitch of 50
+um or less over the block.
