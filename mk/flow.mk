@@ -1,6 +1,4 @@
-# Layout flow of each level: synthesis, floorplan, power grid and placement.
-# "make slice-place" runs a stage of the slice; the stage scripts read the
-# level's settings from the environment, as OpenROAD flow variables.
+# Layout flow of each level
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 

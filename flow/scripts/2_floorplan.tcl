@@ -1,4 +1,4 @@
-# Floorplan: scan flops, outline, macros, pins and taps
+# Floorplan stage
 
 source flow/scripts/utilization.tcl
 set stage_input netlist

@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6
+# Power grid stage
 
 set stage_input $::env(RESULTS_DIR)/2_floorplan.odb
 source flow/scripts/load.tcl

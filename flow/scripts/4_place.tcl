@@ -1,5 +1,4 @@
-# Placement: timed global placement, scan chains, design repair and legal
-# placement, then timing at the slow corner on placement parasitics
+# Placement stage
 
 source flow/scripts/utilization.tcl
 set stage_input $::env(RESULTS_DIR)/3_pdn.odb

@@ -1,5 +1,5 @@
-# Libraries, design and constraints of a layout stage. The stage sets
-# stage_input to a database, or to "netlist" for the synthesized netlist.
+# Libraries, design and constraints of a layout stage, which sets
+# stage_input to a database or to "netlist"
 
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib

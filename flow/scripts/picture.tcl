@@ -1,5 +1,4 @@
-# Pictures of a placed level from its DEF: the layout, and the estimated
-# routing congestion (RUDY) over it
+# Pictures of a placed level and of its estimated congestion
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef

@@ -1,7 +1,4 @@
-# Scan chains by place, after the first global placement. The flops are dealt
-# into one chain per scan_in port, each a strip of the core sorted by x with
-# equal counts. A chain runs north up the west half of its strip and back
-# down the east half, so both its ends lie near its ports on the south edge.
+# Scan chains by place, after the first global placement
 
 set block [ord::get_db_block]
 
@@ -30,6 +27,10 @@ proc scan_output_net {flop} {
   return $net
 }
 
+# The flops are dealt into one chain per scan_in port, each a strip of the
+# core by x with equal counts. A chain runs north up the west half of its
+# strip and back down the east half, so both its ends lie near its ports on
+# the south edge.
 set flops [lsort -integer -index 0 $flops]
 set replaced {}
 for {set chain 0} {$chain < $chains} {incr chain} {

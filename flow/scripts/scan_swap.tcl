@@ -1,6 +1,4 @@
-# Scan flops in place of plain ones. A scan flop of the kit has QN only, as
-# the plain DFFHQN has, so the functional value keeps its polarity while each
-# scan stage inverts. SE joins scan_en now and SI waits for the chains.
+# Scan flops in place of plain ones
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -14,7 +12,10 @@ foreach flop [$block getInsts] {
   }
   set twin [$db findMaster SDF${edge}x${size}_ASAP7_75t_$vt]
 
-  # the kit's scan flop has more pins, so it is a new instance of the same name
+  # The kit's scan flop has more pins, so it is a new instance of the same
+  # name. Like the plain DFFHQN it has QN only, so the stored value keeps its
+  # polarity while each scan stage inverts. SE joins scan_en now, and SI waits
+  # for the chains.
   set name [$flop getName]
   set nets {}
   foreach pin {D CLK QN} {

@@ -1,5 +1,7 @@
-# Areas and utilization of a level. Utilization is standard-cell area plus
-# macro area over the core; taps, fill and decap cells do not count.
+# Areas and utilization of a level
+
+# Utilization is standard-cell area plus macro area over the core. Taps,
+# fill and decap cells do not count.
 
 proc design_areas {} {
   set block [ord::get_db_block]

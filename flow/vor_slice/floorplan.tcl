@@ -1,11 +1,4 @@
-# Slice outline, SRAM columns and pins.
-#
-# The 32 SRAMs stand in eight columns of four. Columns go in pairs, the west
-# one mirrored, so that both face one pin channel that holds their banks'
-# write, address and capture flops. Both set macros of a bank stand one above
-# the other. The north band holds the input registers and the first rotator
-# stage, the south band the request queue, allocator, unrotator and rb
-# registers, and the plain channels the second rotator stage.
+# Slice outline, SRAM columns and pins
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -43,7 +36,11 @@ set master [[lindex $rams 0 2] getMaster]
 set ram_w [expr {[$master getWidth] / double($units)}]
 set ram_h [expr {[$master getHeight] / double($units)}]
 
-# stacks and pairs
+# The 32 SRAMs stand in eight columns of four. Columns go in pairs, the west
+# one mirrored, so that both face one pin channel that holds their banks'
+# write, address and capture flops. The north band holds the input registers
+# and the first rotator stage, the south band the request queue, allocator,
+# unrotator and rb registers, and the plain channels the second rotator stage.
 set pin_channel $::env(PIN_CHANNEL)
 set ram_pitch_y [expr {ceil($ram_h / $macro_grid_y) * $macro_grid_y}]
 set stack_h [expr {3 * $ram_pitch_y + $ram_h}]
