@@ -10,10 +10,9 @@ read_def $::env(STAGE_DEF)
 proc draw_views {} {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Layers/M5" visible true
-  gui::set_display_controls "Layers/M6" visible true
-  gui::set_display_controls "Nets/Power" visible true
-  gui::set_display_controls "Nets/Ground" visible true
+  gui::set_display_controls "Layers/M1" visible true
+  gui::set_display_controls "Layers/M4" visible true
+  gui::set_display_controls "Nets/Signal" visible true
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
