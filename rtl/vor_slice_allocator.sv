@@ -103,11 +103,11 @@ module vor_slice_allocator
     assign free[g] = ~hold[g] & idle[g];
 
     a_count_no_overflow: assert property (
-      @(posedge clk) disable iff (!rst_n) !(counted && !finished && (count[g] == '1))
+      @(posedge clk) disable iff (rst_n !== 1'b1) !(counted && !finished && (count[g] == '1))
     );
 
     a_count_no_underflow: assert property (
-      @(posedge clk) disable iff (!rst_n) !(finished && !counted && (count[g] == '0))
+      @(posedge clk) disable iff (rst_n !== 1'b1) !(finished && !counted && (count[g] == '0))
     );
   end
 

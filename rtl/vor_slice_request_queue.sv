@@ -107,11 +107,11 @@ module vor_slice_request_queue
   end
 
   a_no_overflow: assert property (
-    @(posedge clk) disable iff (!rst_n) !(rq_valid && !pop && valid[REQUEST_QUEUE-1])
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(rq_valid && !pop && valid[REQUEST_QUEUE-1])
   );
 
   a_no_pop_when_empty: assert property (
-    @(posedge clk) disable iff (!rst_n) !(pop && !valid[0])
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !valid[0])
   );
 
 endmodule

@@ -116,11 +116,11 @@ module vor_slice_scheduler
     end
 
     a_pending_no_overflow: assert property (
-      @(posedge clk) disable iff (!rst_n) !(arrival[g] && (pending[g] == '1))
+      @(posedge clk) disable iff (rst_n !== 1'b1) !(arrival[g] && (pending[g] == '1))
     );
 
     a_pending_no_underflow: assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
         (PENDING_W'(written) + PENDING_W'(dropped)) <= pending[g] + PENDING_W'(arrival[g])
     );
   end
@@ -194,16 +194,16 @@ module vor_slice_scheduler
 
   // cross-check of the write counts against the queue head
   a_no_read_past_write: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       start |-> !(queue_valid && (queue_group == head_slot[SLOT_W-1:5]))
   );
 
   a_head_group_one_hot: assert property (
-    @(posedge clk) disable iff (!rst_n) head_valid |-> $onehot(head_group)
+    @(posedge clk) disable iff (rst_n !== 1'b1) head_valid |-> $onehot(head_group)
   );
 
   a_beat1_follows: assert property (
-    @(posedge clk) disable iff (!rst_n) second_beat |-> head_valid && head_read
+    @(posedge clk) disable iff (rst_n !== 1'b1) second_beat |-> head_valid && head_read
   );
 
 endmodule

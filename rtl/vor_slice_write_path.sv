@@ -211,11 +211,11 @@ module vor_slice_write_path
   end
 
   a_no_accept_into_stall: assert property (
-    @(posedge clk) disable iff (!rst_n) !(accept && input_stall)
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(accept && input_stall)
   );
 
   a_occupancy_in_capacity: assert property (
-    @(posedge clk) disable iff (!rst_n) occupancy <= OCCUPANCY_W'(CAPACITY)
+    @(posedge clk) disable iff (rst_n !== 1'b1) occupancy <= OCCUPANCY_W'(CAPACITY)
   );
 
 endmodule

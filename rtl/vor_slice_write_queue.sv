@@ -158,7 +158,7 @@ module vor_slice_write_queue
   end
 
   a_no_pop_when_empty: assert property (
-    @(posedge clk) disable iff (!rst_n) !(pop && !head_valid)
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !head_valid)
   );
 
 endmodule
