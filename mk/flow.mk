@@ -2,17 +2,22 @@
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-# kit: LVT first, SLVT beside it, all at the slow corner (SS, 0.63 V, 100 C)
+# kit: LVT first, SLVT beside it. LIB_FILES is the slow corner (SS, 0.63 V,
+# 100 C) that every stage times; the fast (FF) and typical (TT) lists serve
+# hold repair and the abstract views. The macros have one view for all three.
 export PLATFORM_DIR
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-export LIB_FILES = $(foreach vt,LVT SLVT,\
-                     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-                     $(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
-                     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz) \
-                   $(ADDITIONAL_LIBS)
+kit_libs = $(foreach vt,LVT SLVT,\
+             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+             $(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
+             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz)
+export LIB_FILES = $(call kit_libs,SS) $(ADDITIONAL_LIBS)
+export LIB_FILES_FAST = $(call kit_libs,FF) $(ADDITIONAL_LIBS)
+export LIB_FILES_TYPICAL = $(call kit_libs,TT) $(ADDITIONAL_LIBS)
 export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export PLACE_SITE := asap7sc7p5t
 export TAP_CELL_NAME := TAPCELL_ASAP7_75t_L
@@ -65,10 +70,10 @@ define logged
 endef
 
 # level targets
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-picture slice-clean
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-picture slice-abstract slice-clean
 .PHONY: top-synth
 
-slice-synth slice-floorplan slice-pdn slice-place slice-picture:
+slice-synth slice-floorplan slice-pdn slice-place slice-picture slice-abstract:
 	@$(MAKE) --no-print-directory -f mk/flow.mk -f tools/tools.mk LEVEL=vor_slice do-$(@:slice-%=%)
 
 top-synth:
@@ -79,7 +84,7 @@ slice-clean:
 
 ifneq ($(LEVEL),)
 
-.PHONY: do-synth do-floorplan do-pdn do-place do-picture
+.PHONY: do-synth do-floorplan do-pdn do-place do-picture do-abstract
 do-synth: $(SYNTH_NETLIST)
 do-floorplan: $(RESULTS_DIR)/2_floorplan.odb
 do-pdn: $(RESULTS_DIR)/3_pdn.odb
@@ -133,5 +138,21 @@ $(STAMPS)/picture: $(RESULTS_DIR)/4_place.def flow/scripts/picture.tcl flow-forc
 
 $(REPORTS_DIR)/4_place.png: $(STAMPS)/picture
 	$(call logged,env STAGE_DEF=$(RESULTS_DIR)/4_place.def IMAGE=$@ $(PICTURE) flow/scripts/picture.tcl,4_place_picture)
+
+# abstract views for the level above: LEF, and Liberty at each corner from a
+# session of its own
+ABSTRACT_DIR := $(RESULTS_DIR)/abstract
+ABSTRACT_CORNERS := slow typical fast
+ABSTRACT_VIEWS := $(ABSTRACT_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(DESIGN_NAME)_$(corner).lib)
+do-abstract: $(ABSTRACT_VIEWS)
+
+$(STAMPS)/abstract: $(RESULTS_DIR)/$(ABSTRACT_STAGE).odb $(SDC_FILE) $(SDC_INCLUDES) flow/scripts/abstract.tcl flow-force
+	$(call stamp,ABSTRACT_STAGE LIB_FILES LIB_FILES_FAST LIB_FILES_TYPICAL)
+
+$(ABSTRACT_DIR)/$(DESIGN_NAME).lef: $(STAMPS)/abstract
+	$(call logged,env ABSTRACT_VIEW=lef $(PNR) flow/scripts/abstract.tcl,abstract_lef)
+
+$(ABSTRACT_DIR)/$(DESIGN_NAME)_%.lib: $(STAMPS)/abstract
+	$(call logged,env ABSTRACT_VIEW=$* $(PNR) flow/scripts/abstract.tcl,abstract_$*)
 
 endif

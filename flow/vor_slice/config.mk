@@ -36,3 +36,6 @@ export PDN_PIN_LAYER := M6
 # placement
 export PLACE_DENSITY := 0.60
 export SCAN_CHAIN_MAX := 800
+
+# abstract views are written from this stage's database
+export ABSTRACT_STAGE := 4_place
