@@ -2,7 +2,7 @@ include = "signoff/vor_slice.limits.toml"
 design = "designs/vor_slice.json"
 
 [files]
-synth = "build/vor_slice/1_synth.v"
+synth = "build/synth/vor_slice.v"
 def = "build/vor_slice/6_final.def"
 gds = "build/vor_slice/6_final.gds"
 
@@ -23,3 +23,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
+
+# port budgets of the slice's first budget set, counted from the mean clock arrival
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.20]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "sm_*"
+modes = ["func"]
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = "ft_in*"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "rb_*"
+modes = ["func"]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "st_*"
+modes = ["func"]
+output_ns = [0.0, 0.25]

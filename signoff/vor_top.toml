@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/vor_top/1_synth.v"
+synth = "build/synth/vor_top.v"
 def = "build/vor_top/6_final.def"
 gds = "build/vor_top/6_final.gds"
 
@@ -40,3 +40,11 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous resets from outside the die, each through its own two-stage synchronizer"
+
+# drivers and loads of every port, and the budget of ports that the specification leaves open
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.30]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
