@@ -43,6 +43,9 @@ export REPORTS_DIR := $(RESULTS_DIR)/reports
 export LOG_DIR := $(RESULTS_DIR)/logs
 STAMPS := $(RESULTS_DIR)/stamps
 
+# A level's own script for a stage, where it has one, stands in for the shared one.
+stage_script = $(firstword $(wildcard $(FLOW_LEVEL_DIR)/$(1)) flow/scripts/$(1))
+
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(LEVEL).v
 export SYNTH_SDC := $(SYNTH_DIR)/$(LEVEL).sdc
 export SYNTH_STAGES := $(SYNTH_DIR)/$(LEVEL).stages
@@ -116,20 +119,20 @@ $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/2_floorplan.def &: $(STAMPS)/floor
 
 # power grid
 PDN_SETTINGS := PDN_STRAP_PITCH PDN_PIN_LAYER
-$(STAMPS)/pdn: $(RESULTS_DIR)/2_floorplan.odb flow/scripts/3_pdn.tcl flow/scripts/load.tcl flow-force
+$(STAMPS)/pdn: $(RESULTS_DIR)/2_floorplan.odb $(call stage_script,3_pdn.tcl) flow/scripts/load.tcl flow-force
 	$(call stamp,$(PDN_SETTINGS))
 
 $(RESULTS_DIR)/3_pdn.odb $(RESULTS_DIR)/3_pdn.def &: $(STAMPS)/pdn
-	$(call logged,$(PNR) flow/scripts/3_pdn.tcl,3_pdn)
+	$(call logged,$(PNR) $(call stage_script,3_pdn.tcl),3_pdn)
 
 # placement, scan stitching and design repair
 PLACE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAIN_MAX DONT_USE_CELLS
-PLACE_SCRIPTS := flow/scripts/4_place.tcl flow/scripts/load.tcl flow/scripts/scan_stitch.tcl flow/scripts/utilization.tcl
+PLACE_SCRIPTS := $(call stage_script,4_place.tcl) flow/scripts/load.tcl flow/scripts/scan_stitch.tcl flow/scripts/utilization.tcl
 $(STAMPS)/place: $(RESULTS_DIR)/3_pdn.odb $(SDC_FILE) $(SDC_INCLUDES) $(PLACE_SCRIPTS) flow-force
 	$(call stamp,$(PLACE_SETTINGS))
 
 $(RESULTS_DIR)/4_place.odb $(RESULTS_DIR)/4_place.def &: $(STAMPS)/place
-	$(call logged,$(PNR) flow/scripts/4_place.tcl,4_place)
+	$(call logged,$(PNR) $(call stage_script,4_place.tcl),4_place)
 	@grep -E "^(wns|tns|utilization)" $(REPORTS_DIR)/4_place.summary.txt
 
 # layout picture, drawn by the open viewer from the DEF
