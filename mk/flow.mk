@@ -73,10 +73,10 @@ define logged
 endef
 
 # level targets
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-picture slice-abstract slice-clean
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-picture slice-abstract slice-clean
 .PHONY: top-synth
 
-slice-synth slice-floorplan slice-pdn slice-place slice-picture slice-abstract:
+slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-picture slice-abstract:
 	@$(MAKE) --no-print-directory -f mk/flow.mk -f tools/tools.mk LEVEL=vor_slice do-$(@:slice-%=%)
 
 top-synth:
@@ -87,11 +87,12 @@ slice-clean:
 
 ifneq ($(LEVEL),)
 
-.PHONY: do-synth do-floorplan do-pdn do-place do-picture do-abstract
+.PHONY: do-synth do-floorplan do-pdn do-place do-cts do-picture do-abstract
 do-synth: $(SYNTH_NETLIST)
 do-floorplan: $(RESULTS_DIR)/2_floorplan.odb
 do-pdn: $(RESULTS_DIR)/3_pdn.odb
 do-place: $(RESULTS_DIR)/4_place.odb
+do-cts: $(RESULTS_DIR)/5_cts.odb
 do-picture: $(REPORTS_DIR)/4_place.png
 
 # synthesis
@@ -134,6 +135,17 @@ $(STAMPS)/place: $(RESULTS_DIR)/3_pdn.odb $(SDC_FILE) $(SDC_INCLUDES) $(PLACE_SC
 $(RESULTS_DIR)/4_place.odb $(RESULTS_DIR)/4_place.def &: $(STAMPS)/place
 	$(call logged,$(PNR) $(call stage_script,4_place.tcl),4_place)
 	@grep -E "^(wns|tns|utilization)" $(REPORTS_DIR)/4_place.summary.txt
+
+# clock tree, with setup and hold repair against it
+CTS_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW \
+                HOLD_MARGIN HOLD_BUFFER_CELLS HOLD_MAX_BUFFER_PERCENT DONT_USE_CELLS LIB_FILES_FAST
+CTS_SCRIPTS := flow/scripts/5_cts.tcl flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl
+$(STAMPS)/cts: $(RESULTS_DIR)/4_place.odb $(SDC_FILE) $(SDC_INCLUDES) $(CTS_SCRIPTS) flow-force
+	$(call stamp,$(CTS_SETTINGS))
+
+$(RESULTS_DIR)/5_cts.odb $(RESULTS_DIR)/5_cts.def &: $(STAMPS)/cts
+	$(call logged,$(PNR) flow/scripts/5_cts.tcl,5_cts)
+	@cat $(REPORTS_DIR)/5_cts.summary.txt
 
 # layout picture, drawn by the open viewer from the DEF
 $(STAMPS)/picture: $(RESULTS_DIR)/4_place.def flow/scripts/picture.tcl flow-force

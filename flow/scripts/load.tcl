@@ -1,8 +1,19 @@
 # Libraries, design and constraints of a layout stage, which sets
-# stage_input to a database or to "netlist"
+# stage_input to a database or to "netlist", and may set stage_corners
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# The slow corner alone, or the slow and fast corners where a stage repairs
+# hold. The macros' single view serves both.
+if {[info exists stage_corners]} {
+  define_corners {*}$stage_corners
+  foreach corner $stage_corners {
+    foreach lib $::env([dict get {slow LIB_FILES fast LIB_FILES_FAST typical LIB_FILES_TYPICAL} $corner]) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 if {$stage_input eq "netlist"} {

@@ -37,5 +37,15 @@ export PDN_PIN_LAYER := M6
 export PLACE_DENSITY := 0.60
 export SCAN_CHAIN_MAX := 800
 
+# clock tree: 33 ps is the sign-off's share of 5% of the period for a port
+# register against the mean, so the tree's own skew stays well below it
+export CTS_WIRE_LAYER := M5
+export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW := 25
+export HOLD_MARGIN := 5
+export HOLD_BUFFER_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export HOLD_MAX_BUFFER_PERCENT := 40
+
 # abstract views are written from this stage's database
 export ABSTRACT_STAGE := 4_place

@@ -1,0 +1,53 @@
+# Clock tree stage
+
+source flow/scripts/stage_reports.tcl
+set stage_input $::env(RESULTS_DIR)/4_place.odb
+set stage_corners {slow fast}
+source flow/scripts/load.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The platform prices clock wires at the signal layers' mean; the trunks are
+# routed on the layer below.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# Each SRAM's clock pin stays on its access gate. The builder balances that
+# gated branch with the register tree (SRAM clock pins 20 to 35 ps after the
+# registers' mean at SS). Held off the tree instead, the idle gates were
+# timed as registers and the SRAMs clocked 170 to 210 ps late.
+clock_tree_synthesis \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -max_skew $::env(CTS_MAX_SKEW)
+
+# Port budgets follow the tree: with the tree built, the SDC refers them to
+# the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+stage_reports 5_cts_tree $stage_corners
+
+# Setup at SS, then hold at SS and FF, with some margin kept for flat timing.
+# Port paths and SRAM inputs need about 45 ps of hold each, so the delay
+# cells are let in for hold: they took half the buffers (6,300 against
+# 12,900) of the plain buffers.
+repair_timing -setup
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+
+# A weak delay cell on the net that feeds both SRAMs of a bank breaks the
+# slew limit at SS (800 of them). Slew repair strengthens those, and plain
+# buffers make up the hold that this costs.
+estimate_parasitics -placement
+repair_design
+set_dont_use $::env(HOLD_BUFFER_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+stage_reports 5_cts $stage_corners
+
+write_db $::env(RESULTS_DIR)/5_cts.odb
+write_def $::env(RESULTS_DIR)/5_cts.def

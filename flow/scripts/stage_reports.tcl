@@ -1,0 +1,69 @@
+# Timing, area and clock reports of a stage at every loaded corner
+
+source flow/scripts/utilization.tcl
+
+# Clock arrival at the registers that ports reach, against the mean of all
+# rising-edge registers. Port budgets count from that mean. The arrivals
+# come from the helper that the SDC sources for its budgets.
+proc port_register_spread {} {
+  set port_registers {}
+  foreach pin [concat \
+      [get_fanout -from [all_inputs -no_clocks] -endpoints_only] \
+      [get_fanin -to [all_outputs] -startpoints_only]] {
+    if {![get_property $pin is_port]} {
+      dict set port_registers [get_full_name [$pin instance]] 1
+    }
+  }
+  set lines {}
+  dict for {corner pins} [::clock_arrival::sinks clk] {
+    set mean [::clock_arrival::mean $pins]
+    set worst 0.0
+    set worst_pin ""
+    dict for {pin arrival} $pins {
+      if {![dict exists $port_registers [get_full_name [$pin instance]]]} continue
+      set off [expr {abs($arrival - $mean)}]
+      if {$off > $worst} {
+        set worst $off
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    lappend lines [format "%s: mean register arrival %.1f ps, port registers within %.1f ps of it (worst %s)" \
+      $corner $mean $worst $worst_pin]
+  }
+  join $lines \n
+}
+
+proc stage_reports {stage corners} {
+  set reports $::env(REPORTS_DIR)
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/$stage.setup.rpt
+  report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/$stage.setup_ends.rpt
+  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/$stage.hold.rpt
+  report_checks -path_delay min -group_path_count 200 -format end -digits 1 > $reports/$stage.hold_ends.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.rpt
+  report_utilization $reports/$stage.utilization.txt
+
+  set summary [open $reports/$stage.summary.txt w]
+  puts $summary [format "wns %.1f ps" [worst_slack -max]]
+  puts $summary [format "tns %.1f ps" [total_negative_slack -max]]
+  foreach corner $corners {
+    puts $summary [format "hold wns %s %.1f ps" $corner [worst_slack -min -corner $corner]]
+    puts $summary [format "hold tns %s %.1f ps" $corner [total_negative_slack -min -corner $corner]]
+  }
+  lassign [design_areas] cells macros
+  puts $summary [format "cell area %.0f um2" $cells]
+  close $summary
+
+  if {[get_property [lindex [all_clocks] 0] is_propagated]} {
+    set clock_report $reports/$stage.clock.rpt
+    file delete $clock_report
+    foreach corner $corners {
+      tee -quiet -append -file $clock_report [list report_clock_latency -corner $corner -digits 1]
+      tee -quiet -append -file $clock_report [list report_clock_skew -corner $corner -digits 1]
+      tee -quiet -append -file $clock_report [list report_clock_skew -hold -corner $corner -digits 1]
+    }
+    set channel [open $clock_report a]
+    puts $channel [port_register_spread]
+    close $channel
+  }
+}
