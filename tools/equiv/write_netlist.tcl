@@ -1,0 +1,3 @@
+# Verilog netlist of a layout database
+read_db $::env(STAGE_DB)
+write_verilog $::env(STAGE_NETLIST)
