@@ -4,6 +4,9 @@
 
 include tools/tools.mk
 include mk/flow.mk
+include mk/flow_top.mk
+include mk/checks.mk
+include tools/equiv.mk
 -include mk/model.mk
 
 SIGNOFF := signoff
