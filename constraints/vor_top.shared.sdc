@@ -26,10 +26,18 @@ set pclk_ref [at_mean_arrival pclk]
 # SM write and group hand-out, north edge above each slice
 set sm_in [get_ports -filter "direction == input" sm*]
 set sm_out [get_ports -filter "direction == output" sm*]
-set_input_delay {*}$clk_ref -max 270 $sm_in
+set_input_delay {*}$clk_ref -max $sm_budget $sm_in
 set_input_delay {*}$clk_ref -min 0 $sm_in
-set_output_delay {*}$clk_ref -max 270 $sm_out
+set_output_delay {*}$clk_ref -max $sm_budget $sm_out
 set_output_delay {*}$clk_ref -min 0 $sm_out
+
+# A group's base slot is aligned to 32, so each slice ties the low five bits
+# of sm_grp_slot low, and its timing view has no arc to them. They are held
+# at 0 here, so that the ports they drive count as constant and not as
+# unconstrained ends.
+foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+  set_case_analysis 0 [get_pins [lmap bit {0 1 2 3 4} {string cat $slice/sm_grp_slot\[$bit\]}]]
+}
 
 # primitive descriptors, west edge
 set pd_in [get_ports -filter "direction == input" pd_*]
