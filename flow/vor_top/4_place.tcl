@@ -1,0 +1,72 @@
+# Placement of the top, with the slices timed by their Liberty views
+
+source flow/scripts/utilization.tcl
+set stage_input $::env(RESULTS_DIR)/3_pdn.odb
+source flow/scripts/load.tcl
+read_liberty $::env(SLICE_LIB_SLOW)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+source flow/scripts/scan_stitch.tcl
+
+# every port that switches gets a buffer of its own, scan_out too
+buffer_ports
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# timing at SS
+set reports $::env(REPORTS_DIR)
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/4_place.setup.rpt
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/4_place.setup_ends.rpt
+report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $reports/4_place.hold_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place.electrical.rpt
+report_failing_paths -format tsv -max_count 200 -file $reports/4_place.failing.tsv
+report_utilization $reports/4_place.utilization.txt
+
+# worst slack and total negative slack by the clock of the endpoint
+set summary [open $reports/4_place.summary.txt w]
+puts $summary [format "wns %.1f ps" [worst_slack -max]]
+puts $summary [format "tns %.1f ps" [total_negative_slack -max]]
+puts $summary [format "hold wns %.1f ps" [worst_slack -min]]
+foreach check {max min} {
+  set clocks {}
+  foreach path_end [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e30] {
+    set clock [get_property $path_end endpoint_clock]
+    set clock [expr {$clock eq "" ? "none" : [get_name $clock]}]
+    set slack [get_property $path_end slack]
+    if {![dict exists $clocks $clock]} {
+      dict set clocks $clock [list $slack 0.0 0]
+    }
+    lassign [dict get $clocks $clock] worst total failing
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+    dict set clocks $clock [list [expr {min($worst, $slack)}] $total $failing]
+  }
+  dict for {clock figures} $clocks {
+    lassign $figures worst total failing
+    puts $summary [format "%s %s: wns %.1f ps, tns %.1f ps, %d failing ends" \
+      [dict get {max setup min hold} $check] $clock $worst $total $failing]
+  }
+}
+close $summary
+
+write_db $::env(RESULTS_DIR)/4_place.odb
+write_def $::env(RESULTS_DIR)/4_place.def
+
+# Congestion from a global route of the placed design, which is not kept.
+# The clock is left out until its tree is built.
+tee -file $reports/4_place.congestion.txt [list \
+  global_route -allow_congestion -verbose -skip_large_fanout_nets 1000 \
+    -congestion_report_file $reports/4_place.congestion.rpt]

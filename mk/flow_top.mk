@@ -1,0 +1,20 @@
+# Layout targets of the top, on the shared rules of mk/flow.mk
+
+.PHONY: top-floorplan top-pdn top-place top-picture top-clean
+
+top-floorplan top-pdn top-place top-picture:
+	@$(MAKE) --no-print-directory -f mk/flow.mk -f tools/tools.mk -f mk/flow_top.mk LEVEL=vor_top do-$(@:top-%=%)
+
+top-clean:
+	rm -rf $(BUILD_ROOT)/vor_top
+
+# The top's own settings, and the slices' views, count among each stage's inputs.
+ifeq ($(LEVEL),vor_top)
+FLOORPLAN_SETTINGS += SLICE_CHANNEL SO_OUT_BAND PIPE_BAND REGION_DENSITY SETUP_PORT_SPAN
+$(STAMPS)/floorplan: $(SLICE_LEF)
+
+PDN_SETTINGS += PDN_M7_PITCH PDN_MESH_PITCH BUMP_PITCH BUMP_PAD
+
+PLACE_SETTINGS += SCAN_CHAINS SCAN_PORT_EDGE SCAN_END_EXCLUDE
+$(STAMPS)/place: $(SLICE_LIB_SLOW)
+endif
