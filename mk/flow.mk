@@ -21,6 +21,15 @@ export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export PLACE_SITE := asap7sc7p5t
 export TAP_CELL_NAME := TAPCELL_ASAP7_75t_L
+export FILL_CELLS := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                       $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+# GDS: the cells' layouts in both Vt flavours; the SRAMs come as abstracts
+# without a layout, as the kit ships them
+export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export GDS_ALLOW_EMPTY := fakeram.*
 
 # Fractional drives crowd the pins, the x4 flops have no scan twin, and scan
 # flops come in by the swap after the floorplan.
@@ -28,6 +37,9 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRH
 
 # signals above the M1 pins; each level sets its top layer
 export MIN_ROUTING_LAYER := M2
+
+# Python with the layout viewer's module, for the GDS merge
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 BUILD_ROOT := build
 SYNTH_DIR := $(BUILD_ROOT)/synth
@@ -73,10 +85,10 @@ define logged
 endef
 
 # level targets
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-picture slice-abstract slice-clean
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-groute slice-route slice-gds slice-picture slice-abstract slice-clean
 .PHONY: top-synth
 
-slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-picture slice-abstract:
+slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-groute slice-route slice-gds slice-picture slice-abstract:
 	@$(MAKE) --no-print-directory -f mk/flow.mk -f tools/tools.mk LEVEL=vor_slice do-$(@:slice-%=%)
 
 top-synth:
@@ -87,12 +99,15 @@ slice-clean:
 
 ifneq ($(LEVEL),)
 
-.PHONY: do-synth do-floorplan do-pdn do-place do-cts do-picture do-abstract
+.PHONY: do-synth do-floorplan do-pdn do-place do-cts do-groute do-route do-gds do-picture do-abstract
 do-synth: $(SYNTH_NETLIST)
 do-floorplan: $(RESULTS_DIR)/2_floorplan.odb
 do-pdn: $(RESULTS_DIR)/3_pdn.odb
 do-place: $(RESULTS_DIR)/4_place.odb
 do-cts: $(RESULTS_DIR)/5_cts.odb
+do-groute: $(RESULTS_DIR)/6_groute.odb
+do-route: $(RESULTS_DIR)/6_final.odb
+do-gds: $(RESULTS_DIR)/6_final.gds
 do-picture: $(REPORTS_DIR)/4_place.png
 
 # synthesis
@@ -146,6 +161,35 @@ $(STAMPS)/cts: $(RESULTS_DIR)/4_place.odb $(SDC_FILE) $(SDC_INCLUDES) $(CTS_SCRI
 $(RESULTS_DIR)/5_cts.odb $(RESULTS_DIR)/5_cts.def &: $(STAMPS)/cts
 	$(call logged,$(PNR) flow/scripts/5_cts.tcl,5_cts)
 	@cat $(REPORTS_DIR)/5_cts.summary.txt
+
+# global route, with repair on the routes
+GROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN HOLD_BUFFER_CELLS HOLD_MAX_BUFFER_PERCENT DONT_USE_CELLS LIB_FILES_FAST
+GROUTE_SCRIPTS := flow/scripts/6_groute.tcl flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl
+$(STAMPS)/groute: $(RESULTS_DIR)/5_cts.odb $(SDC_FILE) $(SDC_INCLUDES) $(GROUTE_SCRIPTS) flow-force
+	$(call stamp,$(GROUTE_SETTINGS))
+
+$(RESULTS_DIR)/6_groute.odb: $(STAMPS)/groute
+	$(call logged,$(PNR) flow/scripts/6_groute.tcl,6_groute)
+	@cat $(REPORTS_DIR)/6_groute.summary.txt
+	@grep -E "GRT-9011|^Total" $(REPORTS_DIR)/6_groute.congestion.txt | tail -2
+
+# detailed route, fillers and the final views
+ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN HOLD_BUFFER_CELLS HOLD_MAX_BUFFER_PERCENT FILL_CELLS DONT_USE_CELLS LIB_FILES_FAST
+ROUTE_SCRIPTS := flow/scripts/6_route.tcl flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl
+$(STAMPS)/route: $(RESULTS_DIR)/6_groute.odb $(SDC_FILE) $(SDC_INCLUDES) $(ROUTE_SCRIPTS) flow-force
+	$(call stamp,$(ROUTE_SETTINGS))
+
+$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: $(STAMPS)/route
+	$(call logged,$(PNR) flow/scripts/6_route.tcl,6_route)
+	@cat $(REPORTS_DIR)/6_final.summary.txt
+	@grep -E "^wiring faults|DRT-9(1|2)|violations" $(LOG_DIR)/6_route.log | tail -3
+
+# GDS: the routed DEF with the kit's cell layouts, merged by the layout viewer
+$(STAMPS)/gds: $(RESULTS_DIR)/6_final.def flow/scripts/gds_merge.py flow-force
+	$(call stamp,GDS_FILES GDS_ALLOW_EMPTY KLAYOUT_TECH)
+
+$(RESULTS_DIR)/6_final.gds: $(STAMPS)/gds
+	$(call logged,$(LAYOUT_PYTHON) flow/scripts/gds_merge.py $(RESULTS_DIR)/6_final.def $@,6_gds)
 
 # layout picture, drawn by the open viewer from the DEF
 $(STAMPS)/picture: $(RESULTS_DIR)/4_place.def flow/scripts/picture.tcl flow-force
