@@ -18,9 +18,12 @@ detailed_placement
 
 # Slew repair sizes its buffers for slew alone, which left single ends with a
 # weak buffer on a long wire. A setup repair on the legal placement mends
-# those before the paths are judged.
+# those before the paths are judged. Its rebuffering can hang logic straight
+# on an input port (rq_valid), so the inputs are buffered again after it,
+# which leaves ports that already drive one buffer as they are.
 estimate_parasitics -placement
 repair_timing -setup
+buffer_ports -inputs
 detailed_placement
 check_placement
 

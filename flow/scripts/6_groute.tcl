@@ -21,6 +21,8 @@ stage_reports 6_groute_first $stage_corners
 # because padding every near end took 3,000 buffers for 36 ends.
 repair_design
 repair_timing -setup
+# inputs again behind a buffer of their own, as at placement
+buffer_ports -inputs
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only \
   -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)

@@ -51,7 +51,14 @@ proc stage_reports {stage corners} {
     puts $summary [format "hold tns %s %.1f ps" $corner [total_negative_slack -min -corner $corner]]
   }
   lassign [design_areas] cells macros
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {TAPCELL|FILLER|DECAP} [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
+      incr count
+    }
+  }
   puts $summary [format "cell area %.0f um2" $cells]
+  puts $summary "cells $count"
   close $summary
 
   if {[get_property [lindex [all_clocks] 0] is_propagated]} {

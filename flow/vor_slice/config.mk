@@ -48,4 +48,4 @@ export HOLD_BUFFER_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP
 export HOLD_MAX_BUFFER_PERCENT := 40
 
 # abstract views are written from this stage's database
-export ABSTRACT_STAGE := 4_place
+export ABSTRACT_STAGE := 6_final
