@@ -9,6 +9,9 @@ SYNTH := gatesyn tools/synth.tcl
 # place and route, timing and layout edits (OpenROAD's commands and Tcl)
 PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
 
+# the steps that need the place-and-route tool's own commands
+export PNR_HOOKS := tools/pnr_hooks.tcl
+
 # layout pictures need the open viewer, because the router draws none
 PICTURE := env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 

@@ -1,0 +1,32 @@
+# laypnr's own commands and options, behind the names that the stage scripts call
+
+# The tree builder spends skew on timing unless -max_skew bounds it.
+proc build_clock_tree {args} {
+  clock_tree_synthesis {*}$args -max_skew $::env(CTS_MAX_SKEW)
+}
+
+# Hold repair that pads only the ends below the margin. Without
+# -hold_missed_only it keeps margin in hand at ends that meet it as well.
+proc repair_hold_missed {args} {
+  repair_timing -hold -hold_missed_only {*}$args
+}
+
+# Routed parasitics go straight to the timer, with no SPEF in between.
+proc extract_routed_parasitics {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+}
+
+# Hold repair on the routed design: repair, reroute the touched nets,
+# extract again, and keep the round only if it gained.
+proc repair_routed_hold {margin hold_args route_args} {
+  repair_routed_timing \
+    -hold_margin $margin \
+    -hold_args $hold_args \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -route_args $route_args
+}
+
+# opens, dead ends and rings by metal alone
+proc count_wiring_faults {} {
+  check_wiring
+}
