@@ -89,7 +89,7 @@ endef
 .PHONY: top-synth
 
 slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-groute slice-route slice-gds slice-picture slice-abstract:
-	@$(MAKE) --no-print-directory -f mk/flow.mk -f tools/tools.mk LEVEL=vor_slice do-$(@:slice-%=%)
+	@$(MAKE) --no-print-directory -f tools/tools.mk -f mk/flow.mk LEVEL=vor_slice do-$(@:slice-%=%)
 
 top-synth:
 	@$(MAKE) --no-print-directory -f mk/flow.mk -f tools/tools.mk LEVEL=vor_top do-synth
@@ -154,7 +154,7 @@ $(RESULTS_DIR)/4_place.odb $(RESULTS_DIR)/4_place.def &: $(STAMPS)/place
 # clock tree, with setup and hold repair against it
 CTS_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW \
                 HOLD_MARGIN HOLD_BUFFER_CELLS HOLD_MAX_BUFFER_PERCENT DONT_USE_CELLS LIB_FILES_FAST
-CTS_SCRIPTS := flow/scripts/5_cts.tcl flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl
+CTS_SCRIPTS := flow/scripts/5_cts.tcl flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl $(PNR_HOOKS)
 $(STAMPS)/cts: $(RESULTS_DIR)/4_place.odb $(SDC_FILE) $(SDC_INCLUDES) $(CTS_SCRIPTS) flow-force
 	$(call stamp,$(CTS_SETTINGS))
 
@@ -164,7 +164,7 @@ $(RESULTS_DIR)/5_cts.odb $(RESULTS_DIR)/5_cts.def &: $(STAMPS)/cts
 
 # global route, with repair on the routes
 GROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN HOLD_BUFFER_CELLS HOLD_MAX_BUFFER_PERCENT DONT_USE_CELLS LIB_FILES_FAST
-GROUTE_SCRIPTS := flow/scripts/6_groute.tcl flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl
+GROUTE_SCRIPTS := flow/scripts/6_groute.tcl flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl $(PNR_HOOKS)
 $(STAMPS)/groute: $(RESULTS_DIR)/5_cts.odb $(SDC_FILE) $(SDC_INCLUDES) $(GROUTE_SCRIPTS) flow-force
 	$(call stamp,$(GROUTE_SETTINGS))
 
@@ -175,7 +175,7 @@ $(RESULTS_DIR)/6_groute.odb: $(STAMPS)/groute
 
 # detailed route, fillers and the final views
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN HOLD_BUFFER_CELLS HOLD_MAX_BUFFER_PERCENT FILL_CELLS DONT_USE_CELLS LIB_FILES_FAST
-ROUTE_SCRIPTS := flow/scripts/6_route.tcl flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl
+ROUTE_SCRIPTS := flow/scripts/6_route.tcl flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl $(PNR_HOOKS)
 $(STAMPS)/route: $(RESULTS_DIR)/6_groute.odb $(SDC_FILE) $(SDC_INCLUDES) $(ROUTE_SCRIPTS) flow-force
 	$(call stamp,$(ROUTE_SETTINGS))
 
@@ -205,7 +205,7 @@ ABSTRACT_CORNERS := slow typical fast
 ABSTRACT_VIEWS := $(ABSTRACT_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(DESIGN_NAME)_$(corner).lib)
 do-abstract: $(ABSTRACT_VIEWS)
 
-$(STAMPS)/abstract: $(RESULTS_DIR)/$(ABSTRACT_STAGE).odb $(SDC_FILE) $(SDC_INCLUDES) flow/scripts/abstract.tcl flow-force
+$(STAMPS)/abstract: $(RESULTS_DIR)/$(ABSTRACT_STAGE).odb $(SDC_FILE) $(SDC_INCLUDES) flow/scripts/abstract.tcl $(PNR_HOOKS) flow-force
 	$(call stamp,ABSTRACT_STAGE LIB_FILES LIB_FILES_FAST LIB_FILES_TYPICAL)
 
 $(ABSTRACT_DIR)/$(DESIGN_NAME).lef: $(STAMPS)/abstract

@@ -1,5 +1,6 @@
 # Clock tree stage
 
+source $::env(PNR_HOOKS)
 source flow/scripts/stage_reports.tcl
 set stage_input $::env(RESULTS_DIR)/4_place.odb
 set stage_corners {slow fast}
@@ -14,10 +15,9 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # gated branch with the register tree (SRAM clock pins 20 to 35 ps after the
 # registers' mean at SS). Held off the tree instead, the idle gates were
 # timed as registers and the SRAMs clocked 170 to 210 ps late.
-clock_tree_synthesis \
+build_clock_tree \
   -root_buf $::env(CTS_ROOT_BUFFER) \
-  -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW)
+  -buf_list $::env(CTS_BUFFERS)
 
 # Port budgets follow the tree: with the tree built, the SDC refers them to
 # the mean clock arrival at the registers.

@@ -1,5 +1,6 @@
 # Global route stage, with timing repaired on the routes
 
+source $::env(PNR_HOOKS)
 source flow/scripts/stage_reports.tcl
 set stage_input $::env(RESULTS_DIR)/5_cts.odb
 set stage_corners {slow fast}
@@ -24,8 +25,7 @@ repair_timing -setup
 # inputs again behind a buffer of their own, as at placement
 buffer_ports -inputs
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only \
-  -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+repair_hold_missed -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 set_dont_use $::env(HOLD_BUFFER_CELLS)
 detailed_placement
 check_placement

@@ -1,5 +1,6 @@
 # Detailed route stage, with fillers, and the final database, DEF and netlist
 
+source $::env(PNR_HOOKS)
 source flow/scripts/stage_reports.tcl
 set stage_input $::env(RESULTS_DIR)/6_groute.odb
 set stage_corners {slow fast}
@@ -18,14 +19,11 @@ detailed_route {*}$route_args -output_drc $reports/6_route_first.drc.rpt
 
 # Extracted wires take the hold margin at FF below what the block keeps for
 # flat timing, so hold is repaired once more on them.
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_routed_parasitics
 stage_reports 6_route_first $stage_corners
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
-repair_routed_timing \
-  -hold_margin $::env(HOLD_MARGIN) \
-  -hold_args [list -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)] \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -route_args $route_args
+repair_routed_hold $::env(HOLD_MARGIN) \
+  [list -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)] $route_args
 set_dont_use $::env(HOLD_BUFFER_CELLS)
 
 # Fillers and decaps go in last. Their M1 shapes can meet routed wires, so
@@ -36,7 +34,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement
 detailed_route {*}$route_args -output_drc $reports/6_route.drc.rpt
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 puts "wiring faults: $wiring_faults"
 
 # The database and DEF are written before extraction, which drops the
@@ -45,6 +43,6 @@ write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_routed_parasitics
 stage_reports 6_final $stage_corners
 check_antennas -report_file $reports/6_final.antenna.rpt

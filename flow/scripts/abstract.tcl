@@ -1,5 +1,6 @@
 # Abstract views of a hardened level: its LEF, or its Liberty at one corner
 
+source $::env(PNR_HOOKS)
 set view $::env(ABSTRACT_VIEW)
 set stage $::env(ABSTRACT_STAGE)
 set out_dir $::env(RESULTS_DIR)/abstract
@@ -60,7 +61,7 @@ if {$tree_built} {
 source $::env(SET_RC_TCL)
 
 if {[string match 6_* $stage]} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  extract_routed_parasitics
 } else {
   estimate_parasitics -placement
 }

@@ -2,37 +2,6 @@
 
 source flow/scripts/utilization.tcl
 
-# Clock arrival at the registers that ports reach, against the mean of all
-# rising-edge registers. Port budgets count from that mean. The arrivals
-# come from the helper that the SDC sources for its budgets.
-proc port_register_spread {} {
-  set port_registers {}
-  foreach pin [concat \
-      [get_fanout -from [all_inputs -no_clocks] -endpoints_only] \
-      [get_fanin -to [all_outputs] -startpoints_only]] {
-    if {![get_property $pin is_port]} {
-      dict set port_registers [get_full_name [$pin instance]] 1
-    }
-  }
-  set lines {}
-  dict for {corner pins} [::clock_arrival::sinks clk] {
-    set mean [::clock_arrival::mean $pins]
-    set worst 0.0
-    set worst_pin ""
-    dict for {pin arrival} $pins {
-      if {![dict exists $port_registers [get_full_name [$pin instance]]]} continue
-      set off [expr {abs($arrival - $mean)}]
-      if {$off > $worst} {
-        set worst $off
-        set worst_pin [get_full_name $pin]
-      }
-    }
-    lappend lines [format "%s: mean register arrival %.1f ps, port registers within %.1f ps of it (worst %s)" \
-      $corner $mean $worst $worst_pin]
-  }
-  join $lines \n
-}
-
 proc stage_reports {stage corners} {
   set reports $::env(REPORTS_DIR)
   report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
@@ -70,7 +39,9 @@ proc stage_reports {stage corners} {
       tee -quiet -append -file $clock_report [list report_clock_skew -hold -corner $corner -digits 1]
     }
     set channel [open $clock_report a]
-    puts $channel [port_register_spread]
+    foreach corner $corners {
+      puts $channel [format "mean register clock arrival at %s: %.1f ps" $corner [mean_clock_arrival clk $corner]]
+    }
     close $channel
   }
 }
