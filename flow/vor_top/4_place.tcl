@@ -6,12 +6,33 @@ source flow/scripts/load.tcl
 read_liberty $::env(SLICE_LIB_SLOW)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Room for routes counts too: the centre's merger is the busiest place of the
+# band, and this lowered its global route overflow a little.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 source flow/scripts/scan_stitch.tcl
 
 # every port that switches gets a buffer of its own, scan_out too
 buffer_ports
+
+# A slice's SM budget leaves 30 ps between its pin and the top's port, for
+# the port buffer and its wire. These buffers are set to a fast cell and
+# kept, because repair would trade them for smaller ones while the slice has
+# slack to spare.
+set fast_buffer [[ord::get_db] findMaster $::env(SM_PORT_BUFFER)]
+set port_buffers {}
+foreach port [get_ports sm*] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {![[$inst getMaster] isBlock]} {
+      $inst swapMaster $fast_buffer
+      lappend port_buffers $cell
+    }
+  }
+}
+set_dont_touch $port_buffers
+puts "SM port buffers set to $::env(SM_PORT_BUFFER): [llength $port_buffers]"
 
 estimate_parasitics -placement
 repair_design
@@ -30,7 +51,7 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
 report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/4_place.setup_ends.rpt
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $reports/4_place.hold_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place.electrical.rpt
-report_failing_paths -format tsv -max_count 200 -file $reports/4_place.failing.tsv
+report_failing_paths -format tsv -slack_max 100 -max_count 200 -file $reports/4_place.worst.tsv
 report_utilization $reports/4_place.utilization.txt
 
 # worst slack and total negative slack by the clock of the endpoint
@@ -38,6 +59,25 @@ set summary [open $reports/4_place.summary.txt w]
 puts $summary [format "wns %.1f ps" [worst_slack -max]]
 puts $summary [format "tns %.1f ps" [total_negative_slack -max]]
 puts $summary [format "hold wns %.1f ps" [worst_slack -min]]
+
+# the top's share of each SM path, from port to slice pin or back
+set shares {input 0.0 output 0.0}
+foreach n {0 1 2 3} {
+  foreach pin [get_pins u_slice$n/sm_*] {
+    set port [get_ports [regsub {^u_slice\d/sm_} [get_full_name $pin] "sm${n}_"]]
+    set direction [get_property $pin direction]
+    lassign [expr {$direction eq "input" ? [list $port $pin] : [list $pin $port]}] from to
+    foreach edge {rise fall} {
+      set start [get_property $from arrival_max_$edge]
+      set end [get_property $to arrival_max_$edge]
+      if {$start ne "" && $end ne "" && abs($start) < 1e6 && abs($end) < 1e6} {
+        dict set shares $direction [expr {max([dict get $shares $direction], $end - $start)}]
+      }
+    }
+  }
+}
+puts $summary [format "SM ports, top share: inputs %.1f ps, outputs %.1f ps" \
+  [dict get $shares input] [dict get $shares output]]
 foreach check {max min} {
   set clocks {}
   foreach path_end [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e30] {

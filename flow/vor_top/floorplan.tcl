@@ -2,7 +2,6 @@
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-set units [$block getDbUnitsPerMicron]
 
 proc dbu {microns} {
   expr {int(round($microns * [[ord::get_db_block] getDbUnitsPerMicron]))}
@@ -57,8 +56,6 @@ foreach mterm [$slice_master getMTerms] {
   }
   if {$pin_x ne ""} break
 }
-set m5_offset [dbu 0.012]
-set m5_pitch [dbu 0.048]
 proc on_track {x orient} {
   global pin_x slice_w m5_offset m5_pitch
   if {$orient eq "MY"} {
@@ -80,14 +77,9 @@ set channel [dbu $::env(SLICE_CHANNEL)]
 set margin [dbu $::env(CORE_MARGIN)]
 set orients {R0 R0 MY MY}
 
-set slice_x {}
-set x $margin
-foreach orient $orients {
-  set x [on_track $x $orient]
-  lappend slice_x $x
-  set x [expr {$x + $slice_w + $channel}]
-}
-set core_w [ceil_to [expr {[lindex $slice_x end] + $slice_w - $margin}] $site_w]
+# The outline leaves each slice up to one M5 pitch for its track phase.
+set m5_pitch [$m5 getPitch]
+set core_w [ceil_to [expr {4 * ($slice_w + $m5_pitch) + 3 * $channel}] $site_w]
 set core_h [expr {$south + $slice_h + $north}]
 set die_w [expr {$core_w + 2 * $margin}]
 set die_h [expr {$core_h + 2 * $margin}]
@@ -95,6 +87,15 @@ initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 [um $die_w] [um $die_h]] \
   -core_area [list [um $margin] [um $margin] [um [expr {$margin + $core_w}]] [um [expr {$margin + $core_h}]]]
 source $::env(MAKE_TRACKS)
+set m5_offset [lindex [[$block findTrackGrid $m5] getGridX] 0]
+
+set slice_x {}
+set x $margin
+foreach orient $orients {
+  set x [on_track $x $orient]
+  lappend slice_x $x
+  set x [expr {$x + $slice_w + $channel}]
+}
 
 set band_top [expr {$margin + $south}]
 set slice_y $band_top
@@ -112,6 +113,14 @@ for {set i 1} {$i < 4} {incr i} {
 }
 puts [format "outline: die %.3f x %.3f um, band %.3f um, strip %.3f um, channels %s um" \
   [um $die_w] [um $die_h] [um $south] [um $north] [join $channels ", "]]
+
+# The channels between slices are kept free of logic by soft blockages,
+# since the placer spilled cells from the centre up the middle channel and
+# crowded its routes.
+for {set i 1} {$i < 4} {incr i} {
+  set west [expr {[lindex $slice_x [expr {$i - 1}]] + $slice_w}]
+  create_blockage -soft -region [list [um $west] [um $slice_y] [um [lindex $slice_x $i]] [um [expr {$slice_y + $slice_h}]]]
+}
 
 # Descriptor SRAMs at the west end of the band, their pins facing one
 # channel that holds the write buffer and the read capture. West of them a
@@ -202,50 +211,24 @@ foreach inst $slices n {0 1 2 3} {
 # Reuse filter, arbiter, merger and the status registers stand at the
 # centre, above the setup pins, over the band less the so_out rows and the
 # pipelines. The status registers count every slice's errors, so they too
-# belong at equal distance from all four. Each slice's four records of the
-# merger take a column of their own, slices 0 and 1 to the west of the rest
-# and 2 and 3 to the east, so that a slice's beats reach only its column and
-# the setup mux gathers from both sides. Each box is as wide as its cells
-# need at the region density.
-proc cell_area {patterns {except {}}} {
-  set area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [string map {\\ ""} [$inst getName]]
-    if {[matches $patterns $name] && ![matches $except $name]} {
-      set master [$inst getMaster]
-      set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
-    }
+# belong at equal distance from all four. The box is as wide as these cells
+# need at the region density. Columns of records by slice, and a wider or
+# denser box, all gave more global route overflow than this one.
+set centre_patterns {u_merger.* u_arbiter.* u_reuse_filter.* u_registers.*}
+set centre_area 0.0
+foreach inst [$block getInsts] {
+  if {[matches $centre_patterns [string map {\\ ""} [$inst getName]]]} {
+    set master [$inst getMaster]
+    set centre_area [expr {$centre_area + [$master getWidth] * double([$master getHeight])}]
   }
-  return $area
 }
 set centre_low [expr {$margin + $south_edge}]
 set centre_high [expr {$band_top - $halo - $pipe_depth}]
-proc box_width {area} {
-  global centre_low centre_high site_w
-  ceil_to [expr {int($area / ($centre_high - $centre_low) / $::env(REGION_DENSITY))}] $site_w
-}
-
-set records [list {u_merger.slice\[*\].record*}]
-set centre_patterns {u_merger.* u_arbiter.* u_reuse_filter.* u_registers.*}
-set centre_w [box_width [cell_area $centre_patterns $records]]
-set centre_west [expr {$die_w / 2 - $centre_w / 2}]
-set centre_east [expr {$centre_west + $centre_w}]
-region centre [list $centre_west $centre_low $centre_east $centre_high] $centre_patterns $records
-
-set west $centre_west
-set east $centre_east
-foreach n {1 0 2 3} {
-  set pattern "u_merger.slice\\\[$n\\\].record*"
-  set width [box_width [cell_area [list $pattern]]]
-  if {$n < 2} {
-    set box [list [expr {$west - $width}] $centre_low $west $centre_high]
-    set west [expr {$west - $width}]
-  } else {
-    set box [list $east $centre_low [expr {$east + $width}] $centre_high]
-    set east [expr {$east + $width}]
-  }
-  region records$n $box [list $pattern]
-}
+set centre_w [expr {$centre_area / ($centre_high - $centre_low) / $::env(REGION_DENSITY)}]
+set centre_w [ceil_to [expr {int($centre_w)}] $site_w]
+region centre \
+  [list [expr {$die_w / 2 - $centre_w / 2}] $centre_low [expr {$die_w / 2 + $centre_w / 2}] $centre_high] \
+  $centre_patterns
 
 # Pins. clk enters at the middle of the south edge, and the setup port
 # spreads to both sides of it.
