@@ -124,7 +124,8 @@ so their slack moves by about 30 ps with the placement alone::
 
     7.6  u_registers.kind[2].count[1]  -> u_registers.kind[2].count[3]   logic 466  wire 74
    12.3  u_registers.tri_count[0]      -> u_registers.tri_count[31]      logic 485  wire 46
-   29.2  u_desc_queue.u_prefetch.read_ptr[1] -> u_reuse_filter.first_src[2]  187 um The global
-router still reports 54,380 overflowing tracks and does not expect detailed
-routing to close; nothing here was routed, and the hold figures are from
-ideal clocks.
+   29.2  u_desc_queue.u_prefetch.read_ptr[1] -> u_reuse_filter.first_src[2]  187 um
+
+The global router still reports 44,963 overflowing tracks in top-p12 and
+does not expect detailed routing to close. Nothing here was routed, and the
+hold figures are from ideal clocks.
