@@ -154,33 +154,33 @@ $(RESULTS_DIR)/4_place.odb $(RESULTS_DIR)/4_place.def &: $(STAMPS)/place
 # clock tree, with setup and hold repair against it
 CTS_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW \
                 HOLD_MARGIN HOLD_BUFFER_CELLS HOLD_MAX_BUFFER_PERCENT DONT_USE_CELLS LIB_FILES_FAST
-CTS_SCRIPTS := flow/scripts/5_cts.tcl flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl $(PNR_HOOKS)
+CTS_SCRIPTS := $(call stage_script,5_cts.tcl) flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl $(PNR_HOOKS)
 $(STAMPS)/cts: $(RESULTS_DIR)/4_place.odb $(SDC_FILE) $(SDC_INCLUDES) $(CTS_SCRIPTS) flow-force
 	$(call stamp,$(CTS_SETTINGS))
 
 $(RESULTS_DIR)/5_cts.odb $(RESULTS_DIR)/5_cts.def &: $(STAMPS)/cts
-	$(call logged,$(PNR) flow/scripts/5_cts.tcl,5_cts)
+	$(call logged,$(PNR) $(call stage_script,5_cts.tcl),5_cts)
 	@cat $(REPORTS_DIR)/5_cts.summary.txt
 
 # global route, with repair on the routes
 GROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN HOLD_BUFFER_CELLS HOLD_MAX_BUFFER_PERCENT DONT_USE_CELLS LIB_FILES_FAST
-GROUTE_SCRIPTS := flow/scripts/6_groute.tcl flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl $(PNR_HOOKS)
+GROUTE_SCRIPTS := $(call stage_script,6_groute.tcl) flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl $(PNR_HOOKS)
 $(STAMPS)/groute: $(RESULTS_DIR)/5_cts.odb $(SDC_FILE) $(SDC_INCLUDES) $(GROUTE_SCRIPTS) flow-force
 	$(call stamp,$(GROUTE_SETTINGS))
 
 $(RESULTS_DIR)/6_groute.odb: $(STAMPS)/groute
-	$(call logged,$(PNR) flow/scripts/6_groute.tcl,6_groute)
+	$(call logged,$(PNR) $(call stage_script,6_groute.tcl),6_groute)
 	@cat $(REPORTS_DIR)/6_groute.summary.txt
 	@grep -E "GRT-9011|^Total" $(REPORTS_DIR)/6_groute.congestion.txt | tail -2
 
 # detailed route, fillers and the final views
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN HOLD_BUFFER_CELLS HOLD_MAX_BUFFER_PERCENT FILL_CELLS DONT_USE_CELLS LIB_FILES_FAST
-ROUTE_SCRIPTS := flow/scripts/6_route.tcl flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl $(PNR_HOOKS)
+ROUTE_SCRIPTS := $(call stage_script,6_route.tcl) flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl $(PNR_HOOKS)
 $(STAMPS)/route: $(RESULTS_DIR)/6_groute.odb $(SDC_FILE) $(SDC_INCLUDES) $(ROUTE_SCRIPTS) flow-force
 	$(call stamp,$(ROUTE_SETTINGS))
 
 $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: $(STAMPS)/route
-	$(call logged,$(PNR) flow/scripts/6_route.tcl,6_route)
+	$(call logged,$(PNR) $(call stage_script,6_route.tcl),6_route)
 	@cat $(REPORTS_DIR)/6_final.summary.txt
 	@grep -E "^wiring faults|DRT-9(1|2)|violations" $(LOG_DIR)/6_route.log | tail -3
 
