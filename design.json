@@ -8,7 +8,7 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {"top": "vor_tb", "files": ["tb/vor_tb_model.sv", "tb/vor_tb.sv"], "inc": [], "data": [], "timescale": "1ns/1ps", "seconds": 15, "plusargs": ["+test=workload", "+test=pairs", "+test=random +seed=1", "+test=random +seed=2", "+test=errors", "+test=core_reset", "+test=apb_reset", "+test=apb", "+test=setup_stall", "+test=latency", "+test=overwrite", "+test=set_busy"]},
   "spec": "doc/interface.rst",
   "model": "model/vor_model.py",
   "macros": ["fakeram_256x64", "fakeram7_256x34"],
