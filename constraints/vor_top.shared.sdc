@@ -67,11 +67,25 @@ set_input_delay {*}$pclk_ref -min 0 $apb_in
 set_output_delay {*}$pclk_ref -max 4000 $apb_out
 set_output_delay {*}$pclk_ref -min 0 $apb_out
 
-# scan chains
-set_input_delay {*}$clk_ref -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$clk_ref -min 0 [get_ports scan_in*]
-set_output_delay {*}$clk_ref -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$clk_ref -min 0 [get_ports scan_out*]
+# Scan chains. The flow stitches the top's pclk flops into the last of its
+# 32 chains, so the ports of that chain count from pclk and all others from
+# clk, and no chain crosses between the two.
+set pclk_chain 31
+foreach direction {input output} {
+  set ports($direction,clk) {}
+  set ports($direction,pclk) {}
+  foreach port [get_ports -filter "direction == $direction" {scan_in* scan_out*}] {
+    regexp {\[(\d+)\]} [get_name $port] -> chain
+    lappend ports($direction,[expr {$chain == $pclk_chain ? "pclk" : "clk"}]) $port
+  }
+}
+foreach clock {clk pclk} {
+  set reference [set ${clock}_ref]
+  set_input_delay {*}$reference -max $scan_budget $ports(input,$clock)
+  set_input_delay {*}$reference -min 0 $ports(input,$clock)
+  set_output_delay {*}$reference -max $scan_budget $ports(output,$clock)
+  set_output_delay {*}$reference -min 0 $ports(output,$clock)
+}
 
 # rst_n and presetn are asynchronous and each enters its own synchronizer.
 # They get a clock so that their paths count as constrained, and the bound
