@@ -1,8 +1,8 @@
 # Layout targets of the top, on the shared rules of mk/flow.mk
 
-.PHONY: top-floorplan top-pdn top-place top-picture top-clean
+.PHONY: top-floorplan top-pdn top-place top-cts top-picture top-clean
 
-top-floorplan top-pdn top-place top-picture:
+top-floorplan top-pdn top-place top-cts top-picture:
 	@$(MAKE) --no-print-directory -f mk/flow.mk -f tools/tools.mk -f mk/flow_top.mk LEVEL=vor_top do-$(@:top-%=%)
 
 top-clean:
@@ -17,6 +17,8 @@ PDN_SETTINGS += PDN_M7_PITCH PDN_MESH_PITCH BUMP_PITCH BUMP_PAD
 
 PLACE_SETTINGS += SCAN_CHAINS SCAN_PORT_EDGE SCAN_END_EXCLUDE SM_PORT_BUFFER
 $(STAMPS)/place: $(SLICE_LIB_SLOW)
+
+$(STAMPS)/cts: $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 
 $(STAMPS)/picture: $(SLICE_LEF) $(FLOW_LEVEL_DIR)/config.mk
 endif

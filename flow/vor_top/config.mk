@@ -55,5 +55,15 @@ export SCAN_PORT_EDGE := west
 export SCAN_END_EXCLUDE := *sync.stage1*
 export SM_PORT_BUFFER := BUFx4f_ASAP7_75t_SL
 
+# clock tree: as in the slice, trunks priced on M5 and a skew that stays
+# well below the sign-off's 30 ps for port registers
+export CTS_WIRE_LAYER := M5
+export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW := 25
+export HOLD_MARGIN := 5
+export HOLD_BUFFER_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export HOLD_MAX_BUFFER_PERCENT := 40
+
 # pictures: wide enough that single cells show
 export IMAGE_WIDTH := 4000
