@@ -1,0 +1,79 @@
+# Flat timing of the top with its four slices as netlists, on the variables
+# of mk/flow.mk and tools/tools.mk
+
+.PHONY: flat flat-clean
+
+FLAT_DIR := $(BUILD_ROOT)/flat
+
+# the stages read, the routed ones unless make is told otherwise
+FLAT_SLICE_STAGE ?= 6_final
+FLAT_TOP_STAGE ?= 6_final
+
+# A routed level's netlist is the one that the flow wrote. An earlier stage
+# writes none that matches its database, so its netlist is written beside
+# its parasitics.
+flat_netlist = $(if $(filter 6_final,$(2)),$(BUILD_ROOT)/$(1)/6_final.v,$(FLAT_DIR)/$(1).$(2).v)
+FLAT_SLICE_NETLIST ?= $(call flat_netlist,vor_slice,$(FLAT_SLICE_STAGE))
+FLAT_TOP_NETLIST ?= $(call flat_netlist,vor_top,$(FLAT_TOP_STAGE))
+FLAT_SLICE_SPEF ?= $(FLAT_DIR)/vor_slice.$(FLAT_SLICE_STAGE).spef
+FLAT_TOP_SPEF ?= $(FLAT_DIR)/vor_top.$(FLAT_TOP_STAGE).spef
+
+# margins kept on the second budget set, in ps
+FLAT_SETUP_MARGIN ?= 20
+FLAT_HOLD_MARGIN ?= 10
+
+# both levels' SRAMs, whose single view serves every corner
+FLAT_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+flat_libs = $(if $(filter fast,$(1)),$(LIB_FILES_FAST),$(LIB_FILES)) $(FLAT_MACRO_LIBS)
+
+# Runs one session of the timer with its log and time: name, then settings.
+define flat_session
+	@mkdir -p $(FLAT_DIR)
+	@echo "flat timing: $(1)"
+	@env $(2) /usr/bin/time -f "$(1): %e s, %M kB" -o $(FLAT_DIR)/$(1).time \
+	  $(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1).log 2>&1 || { tail -30 $(FLAT_DIR)/$(1).log; exit 1; }
+	@cat $(FLAT_DIR)/$(1).time
+endef
+
+# parasitics and netlist of each level, from its database
+$(FLAT_DIR)/vor_slice.$(FLAT_SLICE_STAGE).spef $(FLAT_DIR)/vor_slice.$(FLAT_SLICE_STAGE).v &: \
+    $(BUILD_ROOT)/vor_slice/$(FLAT_SLICE_STAGE).odb scripts/flat_timing.tcl
+	$(call flat_session,vor_slice.$(FLAT_SLICE_STAGE),FLAT_STEP=parasitics FLAT_OUT=$(FLAT_DIR) \
+	  FLAT_NAME=vor_slice.$(FLAT_SLICE_STAGE) FLAT_DB=$< FLAT_LIBS='$(call flat_libs,slow)')
+
+$(FLAT_DIR)/vor_top.$(FLAT_TOP_STAGE).spef $(FLAT_DIR)/vor_top.$(FLAT_TOP_STAGE).v &: \
+    $(BUILD_ROOT)/vor_top/$(FLAT_TOP_STAGE).odb scripts/flat_timing.tcl
+	$(call flat_session,vor_top.$(FLAT_TOP_STAGE),FLAT_STEP=parasitics FLAT_OUT=$(FLAT_DIR) \
+	  FLAT_NAME=vor_top.$(FLAT_TOP_STAGE) FLAT_DB=$< FLAT_LIBS='$(call flat_libs,slow)')
+
+# Timing sessions, named context.corner.mode: the flat design, and the
+# slice alone under its own constraints for comparison. One corner is
+# loaded a session, setup at SS and hold at FF.
+FLAT_SESSIONS := $(foreach context,flat slice,$(foreach corner,slow fast,$(foreach mode,func shift,$(context).$(corner).$(mode))))
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
+
+FLAT_SUMMARIES := $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summary.tsv)
+
+# A static pattern, so that a missing input stops make instead of leaving
+# an earlier result standing.
+$(FLAT_SUMMARIES): $(FLAT_DIR)/%/summary.tsv: $(FLAT_INPUTS) scripts/flat_timing.tcl $(wildcard constraints/*.sdc)
+	@rm -rf $(FLAT_DIR)/$*
+	$(call flat_session,$*,FLAT_STEP=$(word 1,$(subst ., ,$*)) FLAT_CORNER=$(word 2,$(subst ., ,$*)) \
+	  FLAT_MODE=$(word 3,$(subst ., ,$*)) FLAT_OUT=$(FLAT_DIR)/$* FLAT_LIBS='$(call flat_libs,$(word 2,$(subst ., ,$*)))' \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF))
+
+# table and summary
+$(FLAT_DIR)/flat_timing.tsv: $(FLAT_SUMMARIES) scripts/flat_report.py
+	python3 scripts/flat_report.py --dir $(FLAT_DIR) --sessions $(FLAT_SESSIONS) \
+	  --level vor_slice=$(FLAT_SLICE_STAGE),$(FLAT_SLICE_NETLIST),$(FLAT_SLICE_SPEF) \
+	  --level vor_top=$(FLAT_TOP_STAGE),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF) \
+	  --commit "$$(git describe --always --dirty)" \
+	  --setup-margin $(FLAT_SETUP_MARGIN) --hold-margin $(FLAT_HOLD_MARGIN) \
+	  --table $@ --summary $(FLAT_DIR)/flat_timing.txt
+
+flat: $(FLAT_DIR)/flat_timing.tsv
+	@cat $(FLAT_DIR)/flat_timing.txt
+
+flat-clean:
+	rm -rf $(FLAT_DIR)

@@ -1,0 +1,310 @@
+#!/usr/bin/env python3
+"""Table and summary of the flat timing sessions, and the budgets that the slices' contexts leave."""
+
+import argparse
+import csv
+import json
+import math
+import sys
+from pathlib import Path
+
+INSTANCES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
+GROUPS = {
+    "sm": ["input", "output"],
+    "ft": ["input", "output"],
+    "rq": ["input"],
+    "rb": ["output"],
+    "st": ["output"],
+}
+CORNERS = {"slow": ("SS", "setup"), "fast": ("FF", "hold")}
+MODES = ["func", "shift"]
+
+# path reports give times in seconds to four digits
+PATH_TOLERANCE_PS = 0.5
+
+
+class Failure(Exception):
+    pass
+
+
+def read_summary(path):
+    if not path.exists():
+        raise Failure(f"{path} is missing")
+    values = {}
+    for line in path.read_text().splitlines():
+        key, _, value = line.partition("\t")
+        values[key] = value
+    return values
+
+
+def read_pins(path, setup):
+    """Each pin's worst slack, its arrival and its required time, over both edges."""
+    if not path.exists():
+        raise Failure(f"{path} is missing")
+    pins = {}
+    with path.open() as table:
+        for row in csv.DictReader(table, delimiter="\t"):
+            edges = [(float(row[f"arrival_{edge}"]), float(row[f"slack_{edge}"])) for edge in ("rise", "fall")]
+            edges = [(arrival, slack) for arrival, slack in edges if math.isfinite(slack)]
+            if not edges:
+                row.update(slack=math.inf, arrival=math.nan, required=math.nan)
+            elif setup:
+                row.update(slack=min(slack for _, slack in edges),
+                           arrival=max(arrival for arrival, _ in edges),
+                           required=min(arrival + slack for arrival, slack in edges))
+            else:
+                row.update(slack=min(slack for _, slack in edges),
+                           arrival=min(arrival for arrival, _ in edges),
+                           required=max(arrival - slack for arrival, slack in edges))
+            pins[row["pin"]] = row
+    return pins
+
+
+def worst_path(path):
+    if not path.exists():
+        raise Failure(f"{path} is missing")
+    checks = json.loads(path.read_text()).get("checks", [])
+    if not checks:
+        raise Failure(f"{path} holds no path")
+    return min(checks, key=lambda check: check["slack"])
+
+
+class Session:
+    def __init__(self, directory, name):
+        self.name = name
+        self.context, self.corner, self.mode = name.split(".")
+        self.folder = directory / name
+        self.summary = read_summary(self.folder / "summary.tsv")
+        for key in ("context", "corner", "mode"):
+            if self.summary.get(key) != getattr(self, key):
+                raise Failure(f"{self.folder}/summary.tsv names {key} {self.summary.get(key)}, not {getattr(self, key)}")
+        self.setup = self.corner == "slow"
+        self.pins = read_pins(self.folder / "pins.tsv", self.setup)
+
+    def value(self, key):
+        return float(self.summary[key])
+
+    def members(self, instance, group, direction):
+        return [pin for pin in self.pins.values()
+                if pin["instance"] == instance and pin["group"] == group
+                and pin["direction"] == direction and math.isfinite(pin["slack"])]
+
+
+def worst(values, setup):
+    return max(values) if setup else min(values)
+
+
+def own_delays(alone):
+    """Each pin's input or output delay under the slice's own constraints.
+
+    An input's delay is its arrival less the clock arrival at the reference
+    register. An output's is the margin of the worst path to its group."""
+    reference = alone.value("reference_late" if alone.setup else "reference_early")
+    delays = {}
+    for pin, row in alone.pins.items():
+        if row["direction"] == "input" and math.isfinite(row["arrival"]):
+            delays[pin] = row["arrival"] - reference
+    for group, directions in GROUPS.items():
+        if "output" in directions:
+            margin = worst_path(alone.folder / "paths" / f"vor_slice.{group}.output.json")["margin"] * 1e12
+            for pin, row in alone.pins.items():
+                if row["group"] == group and row["direction"] == "output":
+                    delays[pin] = margin
+    return delays
+
+
+def group_row(flat, alone, delays, instance, group, errors):
+    """One instance and port group in one session."""
+    setup = flat.setup
+    row = {"instance": instance, "group": group, "corner": CORNERS[flat.corner][0],
+           "mode": flat.mode, "check": CORNERS[flat.corner][1], "pins": 0}
+    for direction in GROUPS[group]:
+        side = "in" if direction == "input" else "out"
+        members = flat.members(instance, group, direction)
+        if not members:
+            errors.append(f"{flat.name}: {instance} {group} {direction}s: no timed pin")
+            continue
+        row["pins"] += len(members)
+        slack = min(pin["slack"] for pin in members)
+        row[f"{side}_slack"] = slack
+        if direction == "input":
+            row["in_arrival"] = worst([pin["arrival"] for pin in members], setup)
+        else:
+            row["out_required"] = worst([pin["required"] for pin in members], not setup)
+
+        # The delay that this context leaves at a pin is the slice's own
+        # delay, moved by the slack that the pin gains or loses here.
+        contexts = []
+        for pin in members:
+            name = pin["pin"].split("/", 1)[1]
+            own = alone.pins.get(name)
+            if own is None or not math.isfinite(own["slack"]) or name not in delays:
+                continue
+            change = own["slack"] - pin["slack"] if setup else pin["slack"] - own["slack"]
+            contexts.append(delays[name] + change)
+        if contexts:
+            row[f"{side}_context"] = worst(contexts, setup)
+        else:
+            errors.append(f"{flat.name}: {instance} {group} {direction}s: none timed in the slice alone")
+
+        path = worst_path(flat.folder / "paths" / f"{instance}.{group}.{direction}.json")
+        if abs(path["slack"] * 1e12 - slack) > PATH_TOLERANCE_PS:
+            errors.append(f"{flat.name}: {instance} {group} {direction}s: worst path {path['slack'] * 1e12:.1f} ps, "
+                          f"worst pin {slack:.1f} ps")
+        if "slack" not in row or slack < row["slack"]:
+            row["slack"] = slack
+            row["path"] = f"{path['startpoint']} -> {path['endpoint']}"
+    return row
+
+
+def number(value):
+    return "-" if value is None else f"{value:.1f}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--dir", type=Path, required=True)
+    parser.add_argument("--sessions", nargs="+", required=True)
+    parser.add_argument("--level", action="append", default=[], help="NAME=STAGE,NETLIST,SPEF")
+    parser.add_argument("--commit", required=True)
+    parser.add_argument("--setup-margin", type=float, required=True)
+    parser.add_argument("--hold-margin", type=float, required=True)
+    parser.add_argument("--table", type=Path, required=True)
+    parser.add_argument("--summary", type=Path, required=True)
+    args = parser.parse_args()
+    args.table.unlink(missing_ok=True)
+
+    try:
+        sessions = {name: Session(args.dir, name) for name in args.sessions}
+    except Failure as failure:
+        print(f"flat timing FAIL: {failure}", file=sys.stderr)
+        return 1
+
+    levels = {}
+    for level in args.level:
+        name, _, fields = level.partition("=")
+        stage, netlist, spef = fields.split(",")
+        source = Path(spef).with_suffix(".source")
+        origin = source.read_text().strip() if source.exists() else "as given"
+        levels[name] = (stage, netlist, spef, origin)
+    estimated = "estimated" in levels.get("vor_top", ("", "", "", ""))[3]
+    basis = "estimate" if estimated else "extracted"
+
+    # rows of the table
+    errors = []
+    rows = {}
+    delays = {}
+    for corner in CORNERS:
+        for mode in MODES:
+            flat = sessions.get(f"flat.{corner}.{mode}")
+            alone = sessions.get(f"slice.{corner}.{mode}")
+            if flat is None or alone is None:
+                errors.append(f"no flat or slice session at {corner} {mode}")
+                continue
+            try:
+                delays[(corner, mode)] = own_delays(alone)
+                for instance in INSTANCES:
+                    for group in GROUPS:
+                        row = group_row(flat, alone, delays[(corner, mode)], instance, group, errors)
+                        if "slack" in row:
+                            row["basis"] = basis
+                            rows[(instance, group, row["corner"], mode)] = row
+            except Failure as failure:
+                errors.append(str(failure))
+    expected = len(INSTANCES) * len(GROUPS) * len(CORNERS) * len(MODES)
+    if len(rows) != expected:
+        errors.append(f"{len(rows)} rows of {expected}")
+
+    # run and inputs
+    lines = ["Flat timing of vor_top with four vor_slice netlists", f"commit {args.commit}"]
+    for name, (stage, netlist, spef, origin) in levels.items():
+        lines.append(f"{name}: stage {stage}, netlist {netlist}, parasitics {spef} ({origin})")
+    if estimated:
+        lines.append("The top's parasitics are a placement estimate, so every flat figure here is an estimate.")
+    lines += ["", f"{'session':18}{'seconds':>8}{'WNS':>9}{'TNS':>10}  unannotated drivers"]
+    for name, session in sessions.items():
+        summary = session.summary
+        lines.append(f"{name:18}{session.value('seconds'):8.1f}{session.value('wns'):9.1f}{session.value('tns'):10.1f}"
+                     f"  {summary['unannotated']} ({summary['open_drivers']} without load, {summary['tie_drivers']} tie cells)")
+    lines += ["", "Clock: mean register arrival midway between early and late, and the reference register late and early (ps)"]
+    for name, session in sessions.items():
+        if session.context == "flat":
+            means = " ".join(f"{key}={session.value(key + '_mean'):.1f}" for key in ["top"] + INSTANCES)
+        else:
+            means = f"vor_slice={session.value('vor_slice_mean'):.1f}"
+        lines.append(f"{name:18}{means}  reference {session.value('reference_late'):.1f} / "
+                     f"{session.value('reference_early'):.1f} at {session.summary['reference']}")
+
+    # slack per instance and group
+    for corner, (label, check) in CORNERS.items():
+        for mode in MODES:
+            lines += ["", f"Worst slack through each port group, {label} {check}, {mode} (ps)",
+                      f"{'group':6}" + "".join(f"{instance:>10}" for instance in INSTANCES)]
+            for group in GROUPS:
+                cells = [rows.get((instance, group, label, mode), {}).get("slack") for instance in INSTANCES]
+                lines.append(f"{group:6}" + "".join(f"{number(cell):>10}" for cell in cells))
+
+    lines += ["", "Worst path through each port group, of the four instances"]
+    for corner, (label, check) in CORNERS.items():
+        for mode in MODES:
+            for group in GROUPS:
+                candidates = [rows[(instance, group, label, mode)] for instance in INSTANCES
+                              if (instance, group, label, mode) in rows]
+                if candidates:
+                    row = min(candidates, key=lambda row: row["slack"])
+                    lines.append(f"{label} {check:5} {mode:5} {group:3}{row['slack']:8.1f}  {row['path']}")
+
+    # budgets: the slice's own delays, what the worst context leaves, the
+    # proposed second set, and the slice's own slack under each set
+    lines += ["", f"Port delays of the slice (ps), with {args.setup_margin:g} ps of margin on setup and "
+              f"{args.hold_margin:g} ps on hold",
+              f"{'group':6}{'pins':8}{'own':>7}{'context':>9}{'second':>8}{'slack':>8}{'then':>8}"
+              f"{'own min':>9}{'context':>9}{'second':>8}{'slack':>8}{'then':>8}"]
+    for group, directions in GROUPS.items():
+        for direction in directions:
+            side = "in" if direction == "input" else "out"
+            try:
+                own_max = worst([delays[("slow", "func")][pin["pin"]]
+                                 for pin in sessions["slice.slow.func"].members("vor_slice", group, direction)], True)
+                own_min = worst([delays[("fast", mode)][pin["pin"]] for mode in MODES
+                                 for pin in sessions[f"slice.fast.{mode}"].members("vor_slice", group, direction)], False)
+                slack_max = min(pin["slack"] for pin in sessions["slice.slow.func"].members("vor_slice", group, direction))
+                slack_min = min(pin["slack"] for mode in MODES
+                                for pin in sessions[f"slice.fast.{mode}"].members("vor_slice", group, direction))
+                context_max = max(rows[(instance, group, "SS", "func")][f"{side}_context"] for instance in INSTANCES)
+                context_min = min(rows[(instance, group, "FF", mode)][f"{side}_context"]
+                                  for instance in INSTANCES for mode in MODES)
+            except (KeyError, ValueError):
+                errors.append(f"{group} {direction}s: no budget, for want of timed pins")
+                continue
+            second_max = 5 * math.ceil((context_max + args.setup_margin) / 5)
+            second_min = min(round(own_min), 5 * math.floor((context_min - args.hold_margin) / 5))
+            lines.append(f"{group:6}{direction:8}{own_max:7.1f}{context_max:9.1f}{second_max:8.0f}{slack_max:8.1f}"
+                         f"{slack_max - (second_max - own_max):8.1f}{own_min:9.1f}{context_min:9.1f}{second_min:8.0f}"
+                         f"{slack_min:8.1f}{slack_min + (second_min - own_min):8.1f}")
+    lines += ["The context is the worst of the four instances, at SS in functional mode for the maximum and at FF",
+              "in both modes for the minimum. 'slack' is the slice's own worst slack on the group's pins under its",
+              "constraints, and 'then' the same under the second set."]
+
+    violations = sum(1 for row in rows.values() if row["slack"] < 0)
+    lines.append("")
+    lines += [f"FAIL {error}" for error in errors]
+    verdict = "FAIL" if errors else "PASS"
+    lines.append(f"flat timing {verdict}: {len(rows)} rows of {expected}, {violations} with negative slack")
+    args.summary.write_text("\n".join(lines) + "\n")
+    if errors:
+        print("\n".join(lines[-len(errors) - 1:]), file=sys.stderr)
+        return 1
+
+    columns = ["instance", "group", "corner", "mode", "check", "slack", "in_slack", "out_slack", "in_arrival",
+               "out_required", "in_context", "out_context", "pins", "basis", "path"]
+    text = ["\t".join(columns)]
+    for row in rows.values():
+        text.append("\t".join(number(row.get(column)) if column.endswith(("slack", "arrival", "required", "context"))
+                              else str(row.get(column, "-")) for column in columns))
+    args.table.write_text("\n".join(text) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
