@@ -72,8 +72,10 @@ $(FLAT_DIR)/flat_timing.tsv: $(FLAT_SUMMARIES) scripts/flat_report.py
 	  --setup-margin $(FLAT_SETUP_MARGIN) --hold-margin $(FLAT_HOLD_MARGIN) \
 	  --table $@ --summary $(FLAT_DIR)/flat_timing.txt
 
+# the verdict is read back, so that negative slack fails every call
 flat: $(FLAT_DIR)/flat_timing.tsv
 	@cat $(FLAT_DIR)/flat_timing.txt
+	@tail -1 $(FLAT_DIR)/flat_timing.txt | grep -q "^flat timing PASS"
 
 flat-clean:
 	rm -rf $(FLAT_DIR)

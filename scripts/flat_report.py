@@ -244,6 +244,25 @@ def main():
                 cells = [rows.get((instance, group, label, mode), {}).get("slack") for instance in INSTANCES]
                 lines.append(f"{group:6}" + "".join(f"{number(cell):>10}" for cell in cells))
 
+    inside = {}
+    for corner, (label, check) in CORNERS.items():
+        for mode in MODES:
+            flat = sessions.get(f"flat.{corner}.{mode}")
+            if flat is None:
+                continue
+            for instance in INSTANCES:
+                try:
+                    inside[(instance, label, mode)] = worst_path(flat.folder / "paths" / f"{instance}.endpoints.json")
+                except Failure as failure:
+                    errors.append(str(failure))
+    lines += ["", "Worst slack at the endpoints inside each instance, from any start (ps)",
+              f"{'':18}" + "".join(f"{instance:>10}" for instance in INSTANCES)]
+    for corner, (label, check) in CORNERS.items():
+        for mode in MODES:
+            cells = [inside.get((instance, label, mode)) for instance in INSTANCES]
+            lines.append(f"{label} {check:5} {mode:7}"
+                         + "".join(f"{number(cell['slack'] * 1e12 if cell else None):>10}" for cell in cells))
+
     lines += ["", "Worst path through each port group, of the four instances"]
     for corner, (label, check) in CORNERS.items():
         for mode in MODES:
@@ -286,14 +305,24 @@ def main():
               "in both modes for the minimum. 'slack' is the slice's own worst slack on the group's pins under its",
               "constraints, and 'then' the same under the second set."]
 
-    violations = sum(1 for row in rows.values() if row["slack"] < 0)
+    # The check fails on missing data. Negative slack anywhere in the flat
+    # design fails the verdict, which make reads back.
+    negative = [f"{row['instance']} {row['group']} {row['corner']} {row['mode']} {row['slack']:.1f} ps"
+                for row in rows.values() if row["slack"] < 0]
+    negative += [f"inside {instance} {label} {mode} {path['slack'] * 1e12:.1f} ps"
+                 for (instance, label, mode), path in inside.items() if path["slack"] < 0]
+    negative += [f"{name} WNS {session.value('wns'):.1f} ps" for name, session in sessions.items()
+                 if session.context == "flat" and session.value("wns") < 0]
     lines.append("")
     lines += [f"FAIL {error}" for error in errors]
-    verdict = "FAIL" if errors else "PASS"
-    lines.append(f"flat timing {verdict}: {len(rows)} rows of {expected}, {violations} with negative slack")
+    lines += [f"negative slack: {item}" for item in negative]
+    verdict = "PASS" if not errors and not negative else "FAIL"
+    lines.append(f"flat timing {verdict}: {len(rows)} rows of {expected}, "
+                 f"{sum(1 for row in rows.values() if row['slack'] < 0)} with negative slack"
+                 + (", parasitics of the top estimated" if estimated else ""))
     args.summary.write_text("\n".join(lines) + "\n")
     if errors:
-        print("\n".join(lines[-len(errors) - 1:]), file=sys.stderr)
+        print("\n".join(f"FAIL {error}" for error in errors), file=sys.stderr)
         return 1
 
     columns = ["instance", "group", "corner", "mode", "check", "slack", "in_slack", "out_slack", "in_arrival",

@@ -251,6 +251,17 @@ foreach instance $instances {
 }
 close $channel
 
+# endpoints inside each slice, whatever their start
+
+foreach instance $instances {
+  if {$context eq "flat"} {
+    set ends [registers_of "^$instance/" { all_registers -data_pins }]
+  } else {
+    set ends [all_registers -data_pins]
+  }
+  report_checks -path_delay $side -to $ends -format json > $out_dir/paths/$instance.endpoints.json
+}
+
 # whole design
 
 dict set summary wns [worst_slack -$side]
