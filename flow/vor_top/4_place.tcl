@@ -15,13 +15,13 @@ source flow/scripts/scan_stitch.tcl
 # every port that switches gets a buffer of its own, scan_out too
 buffer_ports
 
-# A slice's SM budget leaves 30 ps between its pin and the top's port, for
-# the port buffer and its wire. These buffers are set to a fast cell and
-# kept, because repair would trade them for smaller ones while the slice has
-# slack to spare.
+# A slice's budgets for its SM ports and its feedthrough input leave 30 ps
+# between its pin and the top's port, for the port buffer and its wire.
+# These buffers are set to a fast cell and kept, because repair would trade
+# them for smaller ones while the slice has slack to spare.
 set fast_buffer [[ord::get_db] findMaster $::env(SM_PORT_BUFFER)]
 set port_buffers {}
-foreach port [get_ports sm*] {
+foreach port [get_ports {sm* so_in*}] {
   foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
     set cell [get_cells -of_objects $pin]
     set inst [sta::sta_to_db_inst $cell]
@@ -32,7 +32,7 @@ foreach port [get_ports sm*] {
   }
 }
 set_dont_touch $port_buffers
-puts "SM port buffers set to $::env(SM_PORT_BUFFER): [llength $port_buffers]"
+puts "SM and so_in port buffers set to $::env(SM_PORT_BUFFER): [llength $port_buffers]"
 
 estimate_parasitics -placement
 repair_design
@@ -60,24 +60,35 @@ puts $summary [format "wns %.1f ps" [worst_slack -max]]
 puts $summary [format "tns %.1f ps" [total_negative_slack -max]]
 puts $summary [format "hold wns %.1f ps" [worst_slack -min]]
 
-# the top's share of each SM path, from port to slice pin or back
-set shares {input 0.0 output 0.0}
+# the top's share of each SM and so_in path, from port to slice pin or back
+proc share {from to} {
+  set worst 0.0
+  foreach edge {rise fall} {
+    set start [get_property $from arrival_max_$edge]
+    set end [get_property $to arrival_max_$edge]
+    if {$start ne "" && $end ne "" && abs($start) < 1e6 && abs($end) < 1e6} {
+      set worst [expr {max($worst, $end - $start)}]
+    }
+  }
+  return $worst
+}
+set shares {input 0.0 output 0.0 so_in 0.0}
 foreach n {0 1 2 3} {
   foreach pin [get_pins u_slice$n/sm_*] {
     set port [get_ports [regsub {^u_slice\d/sm_} [get_full_name $pin] "sm${n}_"]]
     set direction [get_property $pin direction]
-    lassign [expr {$direction eq "input" ? [list $port $pin] : [list $pin $port]}] from to
-    foreach edge {rise fall} {
-      set start [get_property $from arrival_max_$edge]
-      set end [get_property $to arrival_max_$edge]
-      if {$start ne "" && $end ne "" && abs($start) < 1e6 && abs($end) < 1e6} {
-        dict set shares $direction [expr {max([dict get $shares $direction], $end - $start)}]
-      }
-    }
+    set worst [expr {$direction eq "input" ? [share $port $pin] : [share $pin $port]}]
+    dict set shares $direction [expr {max([dict get $shares $direction], $worst)}]
+  }
+  foreach pin [get_pins u_slice$n/ft_in*] {
+    regexp {\[(\d+)\]} [get_full_name $pin] -> bit
+    set worst [share [get_ports "so_in\[[expr {128 * $n + $bit}]\]"] $pin]
+    dict set shares so_in [expr {max([dict get $shares so_in], $worst)}]
   }
 }
-puts $summary [format "SM ports, top share: inputs %.1f ps, outputs %.1f ps" \
-  [dict get $shares input] [dict get $shares output]]
+puts $summary [format "top share of 30 ps: SM inputs %.1f ps, SM outputs %.1f ps, so_in %.1f ps" \
+  [dict get $shares input] [dict get $shares output] [dict get $shares so_in]]
+
 foreach check {max min} {
   set clocks {}
   foreach path_end [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e30] {

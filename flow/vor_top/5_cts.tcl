@@ -28,9 +28,13 @@ foreach inst [$block getInsts] {
 # The slices stay on the tree as sinks whose internal insertion delay their
 # views give, so that the builder matches their trunks and sets the top's
 # registers that much later than the slices' clock pins.
+# The merger's clock gates each drive a record or the setup register, up to
+# 1,024 flops, and so sit far up their branch. Copies of a gate, each
+# nearer its share of the flops, leave its enable more time.
 build_clock_tree \
   -root_buf $::env(CTS_ROOT_BUFFER) \
-  -buf_list $::env(CTS_BUFFERS)
+  -buf_list $::env(CTS_BUFFERS) \
+  -clone_clock_gates
 
 # the net at the top of a run of tree buffers
 proc tree_root {net} {
@@ -86,14 +90,14 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
 }
 close $channel
 
-# Setup at SS, then hold at SS and FF, with some margin kept for flat
-# timing. The delay cells are let in for hold.
+# Setup at SS, slew and load, then hold at SS and FF with some margin kept
+# for flat timing. The delay cells are let in for hold alone.
 repair_timing -setup
+estimate_parasitics -placement
+repair_design
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 set_dont_use $::env(HOLD_BUFFER_CELLS)
-estimate_parasitics -placement
-repair_design
 detailed_placement
 check_placement
 

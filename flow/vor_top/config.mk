@@ -46,8 +46,8 @@ export BUMP_PITCH := 40
 export BUMP_PAD := 16
 
 # placement: the top's own chains are the first TOP_CHAINS scan ports, and
-# their ports stand on the west edge; the SM ports keep a fast buffer for
-# the top's 30 ps share of their paths
+# their ports stand on the west edge; the SM and so_in ports keep a fast
+# buffer for the top's 30 ps share of their paths
 export PLACE_DENSITY := 0.60
 export SCAN_CHAIN_MAX := 800
 export SCAN_CHAINS := $(shell sed -n 's/.*TOP_CHAINS = \([0-9]*\);/\1/p' rtl/vor_pkg.sv)

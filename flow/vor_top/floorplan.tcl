@@ -194,14 +194,15 @@ region descriptors \
   [list $margin [expr {$ram_y - $pin_channel}] [expr {$ram_east + $ram_w + $pin_channel}] [expr {$ram_y + $ram_h + $pin_channel}]] \
   {u_desc_queue.*} {u_desc_queue.u_prefetch.*}
 
-# Request and return pipelines under each slice's rq, rb and st pins, and
-# the slice's so_out flops at the south edge under its ft_out pins
+# Request and return pipelines and the last stage of the core reset under
+# each slice's rq, rb, st and rst_n pins, and the slice's so_out flops at
+# the south edge under its ft_out pins
 set pipe_depth [dbu $::env(PIPE_BAND)]
 foreach inst $slices n {0 1 2 3} {
   lassign [pin_span $inst rb_*] low high
   region side$n \
     [list [expr {$low - $pin_channel}] [expr {$band_top - $halo - $pipe_depth}] [expr {$high + $pin_channel}] [expr {$band_top - $halo}]] \
-    [list "side\\\[$n\\\].u_request_pipe.*" "side\\\[$n\\\].u_return_pipe.*"]
+    [list "side\\\[$n\\\].u_request_pipe.*" "side\\\[$n\\\].u_return_pipe.*" "u_reset.slice_rst_n\\\[$n\\\]*"]
   lassign [pin_span $inst ft_out*] low high
   region feedthrough$n \
     [list [expr {$low - $pin_channel}] $margin [expr {$high + $pin_channel}] [expr {$margin + $south_edge}]] \
