@@ -140,3 +140,73 @@ rest on the slices' abstract views, so they are estimates.
      - not routed
      - 11,345
      - ``vor_top_place.rst``
+   * - top-p13
+     - vor_top
+     - 4_place
+     - 21.8
+     - 0
+     - 29.5
+     - 50,294
+     - not routed
+     - not kept
+     - ``vor_top_place.rst``
+   * - top-p14
+     - vor_top
+     - 4_place
+     - 21.9
+     - 0
+     - 29.5
+     - 50,090
+     - not routed
+     - 11,364
+     - ``vor_top_place.rst``
+   * - top-c1
+     - vor_top
+     - 5_cts
+     - -54.4
+     - -304.0
+     - 7.4 (SS), 4.7 (FF)
+     - not run
+     - not routed
+     - 13,049
+     - ``vor_top_cts.rst``
+   * - top-c2
+     - vor_top
+     - 5_cts
+     - -71.2
+     - -257.6
+     - 7.0 (SS), -16.8 (FF)
+     - not run
+     - not routed
+     - 13,001
+     - ``vor_top_cts.rst``
+   * - top-c3
+     - vor_top
+     - 5_cts
+     - -61.6
+     - -597.4
+     - 13.4 (SS), 5.2 (FF)
+     - not run
+     - not routed
+     - 13,512
+     - ``vor_top_cts.rst``
+   * - top-c4
+     - vor_top
+     - 5_cts
+     - -94.0
+     - -4,054.2
+     - 5.8 (SS), 3.9 (FF)
+     - not run
+     - not routed
+     - not kept
+     - ``vor_top_cts.rst``
+   * - top-c5
+     - vor_top
+     - 5_cts
+     - -72.6
+     - -360.3
+     - 6.5 (SS), 4.7 (FF)
+     - not run
+     - not routed
+     - 12,838
+     - ``vor_top_cts.rst``

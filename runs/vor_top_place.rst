@@ -129,3 +129,24 @@ so their slack moves by about 30 ps with the placement alone::
 The global router still reports 44,963 overflowing tracks in top-p12 and
 does not expect detailed routing to close. Nothing here was routed, and the
 hold figures are from ideal clocks.
+
+Reset stage and so_in
+---------------------
+
+After the first clock tree (``vor_top_cts.rst``), ``u_slice3/rst_n`` missed
+by 25 ps: the last stage of the core reset for slice 3 stood 168 um from
+its pin. Each slice's ``u_reset.slice_rst_n`` flop now joins that slice's
+pipeline region (top-p13). The same tree showed ``so_in`` failing into the
+slices' ``ft_in`` pins, whose budget also leaves the top 30 ps, so the
+``so_in`` port buffers now get the same fast cell as the SM ports (top-p14).
+The top still takes up to 51.7 ps there, because six of the slice's
+``ft_in`` pins carry 12 to 27 fF in its Liberty view against about 1 fF for
+the others::
+
+    so_in[200] (in)                      332.7
+    input13728/Y (BUFx4f_ASAP7_75t_SL)  34.5   367.1   18.0 fF
+    u_slice1/ft_in[72] (vor_slice)       3.0   370.2
+
+A buffer at those pins inside the slice would bring the top's share under
+30 ps. Placement of top-p14 gives 21.9 ps of setup slack (clk), 463.6 ps
+(pclk) and 29.5 ps of hold, with 50,090 tracks of global route overflow.
