@@ -59,7 +59,21 @@ path, still the feedthrough from ``ft_in`` to its ``ft_out`` flop, now has
      - 0 by the flow's count
 
 Sign-off read 47 ps of setup at SS and 7 ps of hold at FF on the first
-route, against 47.0 and 7.6 ps in the flow. Its clock latency was 278 ps at
-SS, 209 ps at TT and 171 ps at FF, with 11 ps of port register skew at most.
-The other checks (placement, grid, IR, DRC, LVS and the rest) were not run
-here.
+route, against 47.0 and 7.6 ps in the flow. On the second route all four
+groups passed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 306 s
+           pass port_buffers: 0 ports meet logic with no buffer or pad between
+   PASS  slack        36 of 36 items passed, 307 s
+           pass setup/func/SS: 0.045301 ns (at least 0), ft_in[73] to ft_out[73]$_DFF_P_/D
+           pass hold/func/FF: 0.007324 ns (at least 0), u_write_path.g_input_word[7].word[18]$_DFF_P_/QN to u_write_path.g_input_word[8].word[55]$_DFF_P_/SI
+   PASS  routing      6 of 6 items passed, 368 s
+   PASS  clocks       10 of 10 items passed, 1040 s
+           pass port_skew/func/SS/clk: 0.011368 ns (at most 0.033335), ft_out[125]$_DFF_P_/CLK at 0.2891, mean 0.2777; 0 of 2090 port registers over
+
+Its clock latency is 278 ps at SS, 209 ps at TT and 171 ps at FF, with
+29 ps of skew over the tree, 11 ps of port register skew at most and a
+clock pin slew of 32 ps at TT. Only these four groups were run. Placement,
+grid, IR, DRC, LVS and the other checks have not been run on this layout.
