@@ -85,10 +85,10 @@ define logged
 endef
 
 # level targets
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-groute slice-route slice-gds slice-picture slice-abstract slice-clean
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-groute slice-route slice-gds slice-picture slice-abstract slice-check slice-check-selftest slice-clean
 .PHONY: top-synth
 
-slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-groute slice-route slice-gds slice-picture slice-abstract:
+slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-groute slice-route slice-gds slice-picture slice-abstract slice-check slice-check-selftest:
 	@$(MAKE) --no-print-directory -f tools/tools.mk -f mk/flow.mk LEVEL=vor_slice do-$(@:slice-%=%)
 
 top-synth:
@@ -213,5 +213,25 @@ $(ABSTRACT_DIR)/$(DESIGN_NAME).lef: $(STAMPS)/abstract
 
 $(ABSTRACT_DIR)/$(DESIGN_NAME)_%.lib: $(STAMPS)/abstract
 	$(call logged,env ABSTRACT_VIEW=$* $(PNR) flow/scripts/abstract.tcl,abstract_$*)
+
+
+# layout checks of a stage's database, which CI holds every level to
+CHECK_STAGE ?= 6_final
+CHECK_ROUTED ?= $(if $(filter 6_final,$(CHECK_STAGE)),1,0)
+.PHONY: do-check do-check-selftest
+do-check:
+	@mkdir -p $(LOG_DIR)
+	@env CHECK_DB=$(RESULTS_DIR)/$(CHECK_STAGE).odb CHECK_ROUTED=$(CHECK_ROUTED) \
+	  $(PNR) flow/scripts/check_layout.tcl > $(LOG_DIR)/check_$(CHECK_STAGE).log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|layout checks)" $(LOG_DIR)/check_$(CHECK_STAGE).log; \
+	  grep -q "^layout checks: 0 failed" $(LOG_DIR)/check_$(CHECK_STAGE).log && exit $$status; exit 1
+
+# The globally routed database has no wires yet, so the routed check must fail on it.
+do-check-selftest:
+	@if $(MAKE) --no-print-directory -f mk/flow.mk -f tools/tools.mk LEVEL=$(LEVEL) do-check CHECK_STAGE=6_groute CHECK_ROUTED=1 > $(LOG_DIR)/check_selftest.log 2>&1; then \
+	  echo "the layout checks passed a database without detailed routes"; exit 1; \
+	else \
+	  grep "^FAIL" $(LOG_DIR)/check_selftest.log; echo "layout check self-test: failed as it must"; \
+	fi
 
 endif
