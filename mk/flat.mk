@@ -1,7 +1,7 @@
 # Flat timing of the top with its four slices as netlists, on the variables
 # of mk/flow.mk and tools/tools.mk
 
-.PHONY: flat flat-clean
+.PHONY: flat flat-clean flat-force
 
 FLAT_DIR := $(BUILD_ROOT)/flat
 
@@ -54,9 +54,17 @@ FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_
 
 FLAT_SUMMARIES := $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summary.tsv)
 
+# The files read and the margins, rewritten only when they change, so that
+# going back to an older stage runs the sessions again.
+$(FLAT_DIR)/inputs.txt: flat-force
+	@mkdir -p $(@D)
+	@printf '%s\n' $(FLAT_INPUTS) 'margins $(FLAT_SETUP_MARGIN) $(FLAT_HOLD_MARGIN)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # A static pattern, so that a missing input stops make instead of leaving
 # an earlier result standing.
-$(FLAT_SUMMARIES): $(FLAT_DIR)/%/summary.tsv: $(FLAT_INPUTS) scripts/flat_timing.tcl $(wildcard constraints/*.sdc)
+$(FLAT_SUMMARIES): $(FLAT_DIR)/%/summary.tsv: $(FLAT_INPUTS) $(FLAT_DIR)/inputs.txt scripts/flat_timing.tcl \
+    $(wildcard constraints/*.sdc)
 	@rm -rf $(FLAT_DIR)/$*
 	$(call flat_session,$*,FLAT_STEP=$(word 1,$(subst ., ,$*)) FLAT_CORNER=$(word 2,$(subst ., ,$*)) \
 	  FLAT_MODE=$(word 3,$(subst ., ,$*)) FLAT_OUT=$(FLAT_DIR)/$* FLAT_LIBS='$(call flat_libs,$(word 2,$(subst ., ,$*)))' \
@@ -64,7 +72,7 @@ $(FLAT_SUMMARIES): $(FLAT_DIR)/%/summary.tsv: $(FLAT_INPUTS) scripts/flat_timing
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF))
 
 # table and summary
-$(FLAT_DIR)/flat_timing.tsv: $(FLAT_SUMMARIES) scripts/flat_report.py
+$(FLAT_DIR)/flat_timing.tsv: $(FLAT_SUMMARIES) $(FLAT_DIR)/inputs.txt scripts/flat_report.py
 	python3 scripts/flat_report.py --dir $(FLAT_DIR) --sessions $(FLAT_SESSIONS) \
 	  --level vor_slice=$(FLAT_SLICE_STAGE),$(FLAT_SLICE_NETLIST),$(FLAT_SLICE_SPEF) \
 	  --level vor_top=$(FLAT_TOP_STAGE),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF) \
