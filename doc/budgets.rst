@@ -1,0 +1,434 @@
+Slice port budgets
+==================
+
+Every port of ``vor_slice`` is registered, and one constraint set serves all
+four instances at the top, ``u_slice0`` to ``u_slice3`` (``u_slice2`` and
+``u_slice3`` are placed mirrored). Each budget is an input or output delay
+that counts from the mean clock arrival at the slice's registers. The SDC's
+budget procedures pick the register nearest that mean as the reference pin,
+so a budget moves with the clock tree and not with the die's clock pin.
+
+This record keeps the first budget set, the flat timing run that tests it
+in the four contexts, and the second set that we derive from that run.
+
+First budget set
+----------------
+
+The first set comes from the specification's table of timing budgets and
+stands in ``constraints/vor_slice.shared.sdc``, which both modes source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Input delay max / min (ps)
+     - Output delay max / min (ps)
+     - Reason
+   * - sm
+     - ``sm_wr_*``, ``sm_grp_*``
+     - 300 / 0
+     - 300 / 0
+     - 270 ps outside the die, 30 ps for the top's port buffer and wire
+   * - ft
+     - ``ft_in``, ``ft_out``
+     - 360 / 0
+     - 200 / 0
+     - 330 ps outside the die, then the band down to the ``so_out`` flop
+   * - rq, rb, st
+     - ``rq_*`` and ``rst_n`` in, ``rb_*`` and ``st_*`` out
+     - 250 / 0
+     - 250 / 0
+     - the top's pipeline flop stands beside the slice
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - 250 / 0 (shift 1000 / 0)
+     - 250 / 0 (shift 1000 / 0)
+     - the top's test pins beside the slice, and 1 ns on each side of a chain in shift
+
+The flat run below groups the ports as sm, ft, rq, rb and st. The scan ports
+and ``rst_n`` belong to no group, and their paths count only in the design's
+totals.
+
+Flat timing
+-----------
+
+``make flat`` times the top with its four slices as netlists, not as their
+Liberty views. It reads the last netlist of each level, links ``vor_top``
+with the hierarchy kept, and reads the top's SPEF once and the slice's SPEF
+once for each instance (``read_spef -path u_sliceN``). The top's SDC of each
+mode then constrains the whole design, and the slice's clocks arrive through
+its ``clk`` pin. Each session loads one corner: setup is timed at SS and hold
+at FF, in functional and shift mode.
+
+The parasitics come from each level's database. A routed level is extracted
+with the platform's RC rules. A level that is only placed gets the placement
+estimate, so that the run can start before the top is routed, and the
+summary then marks every flat figure as an estimate. ``FLAT_SLICE_STAGE`` and
+``FLAT_TOP_STAGE`` choose the databases (``6_final`` unless given), and
+``FLAT_*_NETLIST`` and ``FLAT_*_SPEF`` can name the files directly.
+
+Two details differ from the top's own runs:
+
+- The top's SDC takes its reference from the mean clock arrival at its own
+  registers. Flat, the slices' registers would join that mean and move the
+  reference by 7 to 9 ps, so the script narrows the register list to the
+  top's own while the SDC is read.
+- The slice's SRAMs have a typical view only, and the top's SDC does not
+  name them. The flat run gives them the same 10% derate as the slice's own
+  constraints.
+
+The run fails when an input is missing, when a driver with a load has no
+parasitics, when a register sees no clock, or when any port group lacks a
+row. Drivers without a load and tie cells may lack parasitics, and they are
+counted. Negative slack anywhere in the flat design fails the verdict.
+``build/flat/flat_timing.txt`` is the summary, and the worst path through
+each group is in ``build/flat/SESSION/paths``. ``build/flat/flat_timing.tsv``
+has one row per instance, port group, corner and mode, with these columns
+(times in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``slack``, ``in_slack``, ``out_slack``
+     - worst slack through the group's pins, and through its inputs and
+       outputs alone
+   * - ``in_arrival``, ``out_required``
+     - worst arrival at an input pin and worst required time at an output
+       pin, counted from the die's clock pin
+   * - ``in_context``, ``out_context``
+     - worst delay that this context leaves, in the slice's own terms
+   * - ``pins``
+     - the group's pins that have a timed path
+   * - ``basis``
+     - ``estimate`` when the top's parasitics come from its placement
+   * - ``path``
+     - start and end of the worst path
+
+Context delays
+~~~~~~~~~~~~~~
+
+To budget from the flat result we need it in the slice's own terms. The run
+also times the slice alone under its own constraints at the same corner and
+mode, with the same netlist and SPEF. For each pin, the delay that a context
+leaves is the slice's own delay, moved by the slack that the pin gains or
+loses in that context:
+
+- setup: context delay = own delay + slack alone - slack flat
+- hold: context delay = own delay + slack flat - slack alone
+
+For example, ``sm_wr_slot[8]`` has 48.2 ps of setup slack alone under its
+300 ps input delay, and -0.9 ps in ``u_slice1``. The context leaves it
+300 + 48.2 + 0.9, about 349 ps. With that input delay the slice alone would see
+the slack that the flat design sees. Taken this way, the context delay
+counts the clock at both ends of the path as well as the top's logic and
+wire. The raw arrival at the pin counts from the die's clock pin and leaves
+the capturing clock out.
+
+Flat result
+-----------
+
+The run was made at commit 74f6323, with no uncommitted change to the flow
+or the constraints. The slice was at ``6_final``, routed and extracted
+(48,651 nets). The top was at ``5_cts``, placed with its clock tree, and its
+77,376 nets were estimated from the placement. **Every flat figure here rests on that estimate.** All 80 rows
+were present, and every driver with a load was annotated (147 drivers
+without a load and 3 tie cells were not). The eight sessions took 45 s side
+by side on a machine that was running other jobs, each flat one 36 to 39 s
+and 1.5 GB.
+
+Two comparisons check the run. The top's own report of this stage reads
+-72.6 ps and -360.3 ps of setup WNS and TNS, and the flat run gives -71.2
+and -358.4 ps. The slice alone reads 38.2 ps of setup slack and 7.8 ps of
+hold at FF, against 41.1 and 7.8 ps in its own final report.
+
+Worst slack through each port group (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Group
+     - u_slice0
+     - u_slice1
+     - u_slice2
+     - u_slice3
+   * - SS setup
+     - sm
+     - 6.8
+     - -0.9
+     - 16.1
+     - 7.7
+   * -
+     - ft
+     - -2.1
+     - -9.8
+     - 6.1
+     - -1.2
+   * -
+     - rq
+     - 182.2
+     - 174.1
+     - 190.9
+     - 139.0
+   * -
+     - rb
+     - 281.1
+     - 262.7
+     - 223.3
+     - 287.1
+   * -
+     - st
+     - 332.8
+     - 332.1
+     - 298.3
+     - 331.8
+   * - FF hold
+     - sm
+     - 17.9
+     - 14.3
+     - 13.6
+     - 19.6
+   * -
+     - ft
+     - 17.3
+     - 13.8
+     - 13.8
+     - 20.8
+   * -
+     - rq
+     - 74.1
+     - 61.8
+     - 46.6
+     - 75.5
+   * -
+     - rb
+     - 3.0
+     - 2.0
+     - 3.6
+     - 6.8
+   * -
+     - st
+     - 44.2
+     - 46.2
+     - 47.3
+     - 41.2
+
+The setup rows are those of functional mode. In shift mode, at 5 ns, every
+group has at least 4,302 ps. Hold reads the same in both modes. Inside the
+slices the only failing endpoints are those of the ft and sm paths above,
+and the worst internal hold slack is 7.8 ps, as in the slice alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - WNS (ps)
+     - TNS (ps)
+   * - SS setup, functional
+     - -71.2
+     - -358.4
+   * - SS setup, shift
+     - 134.3
+     - 0
+   * - FF hold, functional
+     - 2.0
+     - 0
+   * - FF hold, shift
+     - -54.0
+     - -739.6
+
+The worst boundary paths, from the reports::
+
+    -9.8  so_in[242]      -> u_slice1/ft_out[114]$_DFF_P_/D                SS func
+    -0.9  sm1_wr_slot[8]  -> u_slice1/u_scheduler.arrival[5]$_SDFF_PP0_/D  SS func
+     2.0  u_slice1/u_read_path.rb_data[489]$_DFF_P_/QN
+                          -> side[1].u_return_pipe.beat_data[489]$_DFF_P_/D  FF
+
+Most of what the sm and ft inputs lose is clock. The top's port delays
+count from its reference register, which the clock reaches at 635.6 ps
+late at SS, 44 ps after the mean of the top's registers. The flops in
+``u_slice1`` that capture these paths see the clock at 531 ps early. The
+slices' registers are clocked 4 to 21 ps before the top's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - top
+     - u_slice0
+     - u_slice1
+     - u_slice2
+     - u_slice3
+   * - SS (ps)
+     - 591.3
+     - 577.5
+     - 570.2
+     - 587.4
+     - 578.4
+   * - FF (ps)
+     - 376.1
+     - 364.1
+     - 367.0
+     - 372.9
+     - 362.9
+
+These are mean arrivals, midway between early and late. On-chip variation
+acts on the whole insertion of about 590 ps, where the slice alone has 280,
+so the gap between the reference's late arrival and the mean is 44 ps flat
+against 23 ps in the slice alone. The top's own share of the data path is
+within its 30 ps (the ``so_in`` port buffer and wire take about 20 ps). At
+FF the offsets work the other way on the outputs. The top's return-pipe
+flops are clocked 50 ps after the slice's ``rb_data`` flops, less 19.6 ps of
+common path, and the rb outputs keep only 2.0 ps of hold.
+
+The design's other misses are in the top. At SS they end on the merger's
+clock gate enable and on flops of the reuse filter and the merger (-71.2 ps
+at worst). In shift mode at FF the paths from ``scan_in`` into the first
+flops of the top's chains miss hold, by up to 54.0 ps. The functional SDC
+declares these paths false, and the top's flow reads that SDC only, so they
+have not been repaired.
+
+While the script was being written we also ran it on three earlier top
+databases of the same stage. They gave between -4.2 and -29.1 ps as the
+worst sm slack and between -5.1 and -35.7 ps as the worst ft slack, so the
+estimate moves by some 25 ps from one clock tree of the top to the next.
+
+Second budget set (proposed)
+----------------------------
+
+For each group we take the worst context of the four instances, at SS in
+functional mode for the maximum delays and at FF in both modes for the
+minimum. The setup margin is 20 ps (3% of the period), for the top's
+routing, which the estimate leaves out. The hold margin is 10 ps. Hold
+inside a block has been seen to read 4 to 6 ps worse flat than alone, and
+the rest is again for the top's routing. Values are rounded outward to 5 ps.
+A minimum delay is never raised above the first set's 0, so no hold repair
+in the slice is given up before the top is routed. Shift-mode setup is not
+budgeted from, since it has over 4 ns.
+
+**This set is proposed. The constraints still hold the first set.**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Delay
+     - First (ps)
+     - Worst context (ps)
+     - Second (ps)
+     - Slice's own slack, first / second (ps)
+   * - sm
+     - input max
+     - 300
+     - 377.8 (u_slice1)
+     - 400
+     - 48.2 / -51.8
+   * -
+     - input min
+     - 0
+     - -12.8 (u_slice2)
+     - -25
+     - 15.8 / -9.2
+   * -
+     - output max
+     - 300
+     - 319.9 (u_slice3)
+     - 340
+     - 53.3 / 13.3
+   * -
+     - output min
+     - 0
+     - -33.0 (u_slice3)
+     - -45
+     - 89.7 / 44.7
+   * - ft
+     - input max
+     - 360
+     - 428.6 (u_slice3)
+     - 450
+     - 38.2 / -51.8
+   * -
+     - input min
+     - 0
+     - -13.4 (u_slice2)
+     - -25
+     - 20.7 / -4.3
+   * -
+     - output max
+     - 200
+     - 111.2 (u_slice2)
+     - 135
+     - 86.7 / 151.7
+   * -
+     - output min
+     - 0
+     - -23.0 (u_slice3)
+     - -35
+     - 47.9 / 12.9
+   * - rq
+     - input max
+     - 250
+     - 236.9 (u_slice3)
+     - 260
+     - 62.4 / 52.4
+   * -
+     - input min
+     - 0
+     - 22.4 (u_slice2)
+     - 0
+     - 23.1 / 23.1
+   * - rb
+     - output max
+     - 250
+     - 204.0 (u_slice2)
+     - 225
+     - 146.5 / 171.5
+   * -
+     - output min
+     - 0
+     - -46.1 (u_slice1)
+     - -60
+     - 26.1 / -33.9
+   * - st
+     - output max
+     - 250
+     - 71.9 (u_slice2)
+     - 95
+     - 115.8 / 270.8
+   * -
+     - output min
+     - 0
+     - -12.1 (u_slice3)
+     - -25
+     - 50.4 / 25.4
+
+The last column is the slice's own worst slack on the group's pins, at SS
+for the maximum and at FF for the minimum, under each set. The ft, rb and
+st outputs give the slice time back, because the top's flops on them stand
+close to the slice, and the rest of the setup budgets take time from it.
+
+One delay serves every pin of a group, and the pin that sets the context is
+not the one that limits the slice. In sm the context of 377.8 ps comes from
+``sm_wr_mask`` and ``sm_wr_data`` pins, which have 96 ps and more of slack
+in the slice, while ``sm_wr_slot`` limits the slice at 48.2 ps and needs
+367.6 ps. In ft the context comes from ``ft_in[94]`` of ``u_slice3``, with
+107.5 ps of its own slack, and the worst bit alone has 38.2. Under the
+second set the slice's own slack on sm and ft inputs would be -51.8 ps,
+although the flat paths miss by only 0.9 and 9.8 ps. These two groups cannot
+close in the slice alone while the top clocks the slices' registers up to
+21 ps before its own. The minimum delays on sm, ft and rb ask for more hold
+padding in the slice, 9 ps on sm inputs, 4 ps on ft inputs and 34 ps on rb
+outputs.
+
+Not covered
+-----------
+
+- The top was not routed. Its wires, clock trunks included, are the
+  placement estimate, and the figures above will move once it is extracted.
+- Setup was timed at SS only and hold at FF only, one corner a session.
+  Setup at FF, hold at SS and the typical corner were not run.
+- Coupling capacitance is timed as grounded, so crosstalk is not covered.
+- The SRAMs have a typical view only, with a 10% derate in both levels.
