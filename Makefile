@@ -7,6 +7,7 @@ include mk/flow.mk
 include mk/flow_top.mk
 include mk/checks.mk
 include tools/equiv.mk
+include mk/flat.mk
 -include mk/model.mk
 
 SIGNOFF := signoff
