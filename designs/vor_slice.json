@@ -6,7 +6,7 @@
     {"port": "clk", "period_ns": 0.6667, "target_ns": 0.6667}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": {"top": "vor_tb", "files": ["rtl/vor_sram_256x34.sv", "rtl/vor_top*.sv", "tb/vor_tb_model.sv", "tb/vor_tb.sv"], "inc": [], "data": [], "timescale": "1ns/1ps", "seconds": 15, "plusargs": ["+test=workload", "+test=pairs", "+test=random +seed=1", "+test=random +seed=2", "+test=errors", "+test=core_reset", "+test=apb_reset", "+test=apb", "+test=setup_stall", "+test=latency", "+test=overwrite", "+test=set_busy"], "instance": "dut.u_slice0"},
+  "bench": {"top": "vor_tb", "files": ["rtl/vor_sram_256x34.sv", "rtl/vor_top*.sv", "tb/models/fakeram7_256x34.sv", "tb/vor_tb_model.sv", "tb/vor_tb.sv"], "inc": [], "data": [], "timescale": "1ns/1ps", "seconds": 15, "plusargs": ["+test=workload", "+test=pairs", "+test=random +seed=1", "+test=random +seed=2", "+test=errors", "+test=core_reset", "+test=apb_reset", "+test=apb", "+test=setup_stall", "+test=latency", "+test=overwrite", "+test=set_busy"], "instance": "dut.u_slice0"},
   "spec": "doc/interface.rst",
   "model": "model/vor_model.py",
   "macros": ["fakeram_256x64"],
