@@ -925,6 +925,20 @@ module vor_tb;
       end
     end while (busy);
     wait_cycles(40);
+
+    // with no read left, every group without a hold is free and must be offered
+    for (int s = 0; s < SLICES; s++) begin
+      bit any_free;
+      any_free = 0;
+      for (int g = 0; g < GROUPS; g++)
+        any_free |= !model.hold[s][g];
+      if (grp_want[s] == 0 && any_free != (sm_grp_valid[s] === 1'b1))
+        fail($sformatf("slice %0d hand-out valid is %b with %0s free group", s, sm_grp_valid[s],
+                       any_free ? "a" : "no"));
+      if (grp_want[s] == 0 && sm_grp_valid[s] === 1'b1 &&
+          (sm_grp_slot[s][4:0] != 0 || model.hold[s][sm_grp_slot[s][8:5]]))
+        fail($sformatf("slice %0d offers slot 0x%03x, which is not a free group", s, sm_grp_slot[s]));
+    end
   endtask
 
   task automatic take_groups(int s, int count);
@@ -1493,6 +1507,8 @@ module vor_tb;
     for (int i = 0; i < 6; i++)
       in_set[groups[taken[0][i]].base[8]].push_back(taken[0][i]);
     busy = in_set[0].size() >= 3 ? 0 : 1;
+    if (NUM_SETS == 1)
+      in_set[1].push_back(in_set[0][3]);
     if (in_set[busy].size() < 3 || in_set[1 - busy].size() < 1) begin
       fail("six hand-outs of slice 0 did not cover both sets");
       return;
