@@ -18,6 +18,11 @@ sdc = ["constraints/vor_slice.shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+[[allow]]
+what = "constant_output"
+names = ["sm_grp_slot[0]", "sm_grp_slot[1]", "sm_grp_slot[2]", "sm_grp_slot[3]", "sm_grp_slot[4]"]
+reason = "a group's base slot has its five lane bits at zero, so these port bits are tied low"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
