@@ -40,3 +40,11 @@ targets-selftest:
 	else \
 	  grep -c '^FAIL' build/targets_selftest.log | xargs echo "target script self-test: failures found on the bad floorplan:"; \
 	fi
+
+# negative slack in a stage summary fails unless signoff/pending lists it
+slack-selftest:
+	@if python3 scripts/check_slack.py --level selftest --summary tests/cases/summary_negative.txt > build/slack_selftest.log 2>&1; then \
+	  echo "the slack check passed a summary with negative slack"; exit 1; \
+	else \
+	  grep '^FAIL' build/slack_selftest.log; echo "slack check self-test: failed as it must"; \
+	fi
