@@ -335,8 +335,9 @@ module vor_tb;
 
   // first transfers after a core reset
   longint closed_from = -1;
-  longint first_open [4];
-  longint first_transfer [4];
+  localparam int FIRST_PORTS = 1 + 2 * SLICES;
+  longint first_open [FIRST_PORTS];
+  longint first_transfer [FIRST_PORTS];
 
   // throughput and latency
   longint accept_edges [$];
@@ -374,7 +375,7 @@ module vor_tb;
       end else begin
         reset_rise = cycle;
         reset_rise_time = $realtime;
-        for (int i = 0; i < 4; i++) begin
+        for (int i = 0; i < FIRST_PORTS; i++) begin
           first_open[i] = -1;
           first_transfer[i] = -1;
         end
@@ -449,19 +450,19 @@ module vor_tb;
       fail("descriptor or setup port open during core reset");
   endfunction
 
-  // ports 0 to 3: pd, then wr of SM 0, grp of SM 0, and the three others as one
+  // port 0 is pd, then the write and hand-out ports of each SM
   function automatic void note_first_transfers();
-    bit [3:0] open;
-    bit [3:0] moved;
+    bit [FIRST_PORTS-1:0] open;
+    bit [FIRST_PORTS-1:0] moved;
     open[0] = pd_ready === 1'b1;
     moved[0] = open[0] && pd_valid;
-    open[1] = sm_wr_ready[0] === 1'b1;
-    moved[1] = open[1] && sm_wr_valid[0];
-    open[2] = sm_grp_valid[0] === 1'b1;
-    moved[2] = open[2] && sm_grp_ready[0];
-    open[3] = sm_wr_ready[1] === 1'b1 && sm_wr_ready[2] === 1'b1 && sm_wr_ready[3] === 1'b1;
-    moved[3] = open[3];
-    for (int i = 0; i < 4; i++) begin
+    for (int s = 0; s < SLICES; s++) begin
+      open[1 + 2*s] = sm_wr_ready[s] === 1'b1;
+      moved[1 + 2*s] = open[1 + 2*s] && sm_wr_valid[s];
+      open[2 + 2*s] = sm_grp_valid[s] === 1'b1;
+      moved[2 + 2*s] = open[2 + 2*s] && sm_grp_ready[s];
+    end
+    for (int i = 0; i < FIRST_PORTS; i++) begin
       if (open[i] && first_open[i] < 0)
         first_open[i] = cycle;
       if (moved[i] && first_transfer[i] < 0)
@@ -1259,14 +1260,10 @@ module vor_tb;
              closed_from - reset_fall, first_open[0] - reset_rise, first_open[1] - reset_rise,
              first_open[2] - reset_rise);
 
-    if (first_transfer[0] != first_open[0] || first_transfer[0] < 0)
-      fail("descriptor not taken in the first cycle of pd_ready");
-    if (first_transfer[1] != first_open[1] || first_transfer[1] < 0)
-      fail("write not taken in the first cycle of sm0_wr_ready");
-    if (first_transfer[2] != first_open[2] || first_transfer[2] < 0)
-      fail("hand-out not taken in the first cycle of sm0_grp_valid");
-    if (first_open[3] < 0)
-      fail("write ports of slices 1 to 3 did not open");
+    for (int i = 0; i < FIRST_PORTS; i++)
+      if (first_transfer[i] != first_open[i] || first_transfer[i] < 0)
+        fail($sformatf("%s did not transfer in the first cycle that it was open",
+                       i == 0 ? "pd" : $sformatf("sm%0d_%s", (i - 1) / 2, i % 2 ? "wr" : "grp")));
     check_errors();
     check_counts();
 
@@ -1589,7 +1586,7 @@ module vor_tb;
       strip_owned[s] = 0;
       random_owned[s] = 0;
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < FIRST_PORTS; i++) begin
       first_open[i] = -1;
       first_transfer[i] = -1;
     end
