@@ -11,7 +11,7 @@
   "bench": {"top": "vor_tb", "files": ["tb/vor_tb_model.sv", "tb/vor_tb.sv"], "inc": [], "data": [], "timescale": "1ns/1ps", "seconds": 15, "plusargs": ["+test=workload", "+test=pairs", "+test=random +seed=1", "+test=random +seed=2", "+test=errors", "+test=core_reset", "+test=apb_reset", "+test=apb", "+test=setup_stall", "+test=latency", "+test=overwrite", "+test=set_busy"]},
   "spec": "doc/interface.rst",
   "model": "model/vor_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x34"],
+  "macros": ["fakeram_256x64", "fakeram7_256x34", "vor_slice"],
   "platform": "asap7",
   "flow": {"config": "flow/vor_top/config.mk", "sdc": ["constraints/vor_top.func.sdc"]},
   "goal": {"figure": "bench_strip_triangles_per_cycle", "claimed": null},

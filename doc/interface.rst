@@ -160,6 +160,11 @@ A write is dropped, and an error is counted, when
 * ``smN_wr_slot[4:0]`` is not zero (misaligned), or
 * the group is not held by an earlier hand-out (unheld).
 
+A write that is both misaligned and unheld counts as misaligned only. The
+hold is checked in the cycle in which the write is accepted, so the SM may
+write a group from the cycle after its hand-out; a write in the same cycle
+as the hand-out is unheld.
+
 Writes of one slice reach the SRAM in the order they were accepted.
 
 Group hand-out
@@ -184,7 +189,12 @@ that arrives after the release can land in the group's next owner.
 
 A release of a group that is not held is ignored and counted as an error. A
 read of a free group returns an undefined record, is counted as an error, and
-keeps its place in the setup stream.
+keeps its place in the setup stream. Such a read counts in the group's
+reference count while it is in flight like any other, so the group is not
+free then, and a second read of it in that time is not an error. For the
+same reason, whether a read that follows the release of its group is an
+error depends on the reads still in flight; the distributor must not name a
+group after releasing it.
 
 Setup beats
 -----------
@@ -287,9 +297,11 @@ top. Both must be held low for at least 8 cycles of their own clock, with
 the clock running. The internal core reset reaches every core register, in
 the slices and the top, through a synchronizer and a pipeline of equal depth,
 and leaves reset on the same edge everywhere. When ``rst_n`` is first sampled
-low at edge ``E``, the ports are closed from the cycle after edge ``E+4``.
-When it is first sampled high at edge ``F``, they can open from the cycle
-after edge ``F+4``.
+low at edge ``E`` (the fifth edge counting ``E`` as the first), the ports are
+closed from the cycle after edge ``E+4``. When it is first sampled high at
+edge ``F``, they can open from the cycle after edge ``F+4``. The APB side
+leaves reset on the second ``pclk`` edge that samples ``presetn`` high, and
+an access may start at any time, since it simply waits for ``apb_ready``.
 
 Core reset alone (``rst_n`` low, ``presetn`` high): every group becomes free,
 every queue and pipeline is emptied, and the counts and ``ERR_STATUS`` clear.
