@@ -297,7 +297,7 @@ top. Both must be held low for at least 8 cycles of their own clock, with
 the clock running. The internal core reset reaches every core register, in
 the slices and the top, through a synchronizer and a pipeline of equal depth,
 and leaves reset on the same edge everywhere. When ``rst_n`` is first sampled
-low at edge ``E`` (the fifth edge counting ``E`` as the first), the ports are
+low at edge ``E``, the ports are
 closed from the cycle after edge ``E+4``. When it is first sampled high at
 edge ``F``, they can open from the cycle after edge ``F+4``. The APB side
 leaves reset on the second ``pclk`` edge that samples ``presetn`` high, and
