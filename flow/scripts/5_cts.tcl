@@ -33,8 +33,6 @@ stage_reports 5_cts_tree $stage_corners
 # cells are let in for hold: they took half the buffers (6,300 against
 # 12,900) of the plain buffers.
 repair_timing -setup
-# inputs again behind a buffer of their own, as at placement
-buffer_ports -inputs
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 

@@ -33,9 +33,10 @@ export IO_PLACER_V := M5
 export PDN_STRAP_PITCH := 2.7
 export PDN_PIN_LAYER := M6
 
-# placement
+# placement: every input keeps a small buffer at its pin
 export PLACE_DENSITY := 0.60
 export SCAN_CHAIN_MAX := 800
+export PIN_BUFFER := BUFx2_ASAP7_75t_L
 
 # clock tree: 33 ps is the sign-off's share of 5% of the period for a port
 # register against the mean, so the tree's own skew stays well below it

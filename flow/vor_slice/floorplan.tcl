@@ -103,14 +103,48 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   place_pin -pin_name scan_out\[$chain\] -layer $::env(IO_PLACER_V) -location [list [expr {$x + 0.5}] 0] -force_to_die_boundary
 }
 
-# The SM ports face their SM on the north edge. The feedthrough runs straight
-# down the west half, and the ports to the top's request and return
+# The SM ports face their SM on the north edge, and the feedthrough runs
+# straight down the west half. The ports to the top's request and return
 # pipelines take the east half of the south edge, which faces the centre of
 # the top once slices 2 and 3 are mirrored.
 set half [expr {$die_w / 2}]
 set_io_pin_constraint -pin_names [get_ports {sm_wr_* sm_grp_*}] -region top:*
 set_io_pin_constraint -pin_names [get_ports ft_in*] -region top:0-$half
 set_io_pin_constraint -pin_names [get_ports ft_out*] -region bottom:0-$half
-set_io_pin_constraint -pin_names [get_ports {rq_* rb_* st_* rst_n}] -region bottom:$half-$die_w
+
+# The return bus is spread over that half in bit order, about four M5
+# tracks a pin. Packed at two tracks by the pin placer, its 512 pins took
+# 50 um, and the top's return pipeline under them crowded its routes where
+# the buses turn toward the centre. Each pin steps past the scan pins.
+set control_ports [get_ports {rb_valid rb_beat rq_* st_* rst_n}]
+set track [expr {[[[ord::get_db_tech] findLayer $::env(IO_PLACER_V)] getPitch] / double($units)}]
+set taken {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] ne "NONE"} {
+    set box [$bterm getBBox]
+    lappend taken [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  }
+}
+set bits [llength [get_ports rb_data*]]
+set control_room [expr {2 * $track * ([llength $control_ports] + 2)}]
+set first [expr {$half + 2 * $track}]
+set last [expr {$die_w - $margin - $control_room}]
+set step [expr {($last - $first) / $bits}]
+set x $first
+for {set bit 0} {$bit < $bits} {incr bit} {
+  set x [expr {max($x, $first + $bit * $step)}]
+  while {[lsearch -exact [lmap pin $taken {expr {abs($pin - $x) < 1.5 * $track}}] 1] >= 0} {
+    set x [expr {$x + $track}]
+  }
+  place_pin -pin_name rb_data\[$bit\] -layer $::env(IO_PLACER_V) -location [list $x 0] -force_to_die_boundary
+  lappend taken $x
+}
+if {$x > $last} {
+  error [format "the return bus ends at %.3f um, past %.3f um" $x $last]
+}
+puts [format "rb_data: %d pins from %.3f to %.3f um" $bits $first $x]
+
+# request, status and reset pins at the east end, beside the last beat bit
+set_io_pin_constraint -pin_names $control_ports -region bottom:$last-$die_w
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
   -exclude left:* -exclude right:*
