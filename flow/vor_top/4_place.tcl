@@ -3,12 +3,25 @@
 source flow/scripts/utilization.tcl
 set stage_input $::env(RESULTS_DIR)/3_pdn.odb
 source flow/scripts/load.tcl
-read_liberty $::env(SLICE_LIB_SLOW)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Room for routes counts too: the centre's merger is the busiest place of the
 # band, and this lowered its global route overflow a little.
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# The floorplan's regions steer this placement only. The placer keeps every
+# cell that is not a member out of a region's box, so the buffers of repair
+# and of the clock tree could not stand among the cells they drive: 1,300 of
+# them were packed into the 10 um gap between the pipelines of slices 1 and
+# 2. The netlist is therefore left as it is here, and the regions are
+# dropped before the first repair.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  -keep_resize_below_overflow 0
+foreach region [[ord::get_db_block] getRegions] {
+  foreach inst [$region getRegionInsts] {
+    $region removeInst $inst
+  }
+  odb::dbRegion_destroy $region
+}
 
 source flow/scripts/scan_stitch.tcl
 
@@ -117,7 +130,9 @@ write_db $::env(RESULTS_DIR)/4_place.odb
 write_def $::env(RESULTS_DIR)/4_place.def
 
 # Congestion from a global route of the placed design, which is not kept.
-# The clock is left out until its tree is built.
+# The clock is left out until its tree is built. The router writes its
+# report only where it finds congestion, so an old one is removed first.
+file delete $reports/4_place.congestion.rpt
 tee -file $reports/4_place.congestion.txt [list \
   global_route -allow_congestion -verbose -skip_large_fanout_nets 1000 \
     -congestion_report_file $reports/4_place.congestion.rpt]

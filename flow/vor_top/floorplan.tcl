@@ -149,7 +149,7 @@ proc matches {patterns name} {
   return 0
 }
 
-proc region {name box patterns {except {}}} {
+proc region {name box patterns {except {}} {extra {}}} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -163,6 +163,10 @@ proc region {name box patterns {except {}}} {
       $region addInst $inst
       incr members
     }
+  }
+  foreach inst $extra {
+    $region addInst $inst
+    incr members
   }
   if {$members == 0} {
     error "no instance matches the region $name ($patterns)"
@@ -196,12 +200,16 @@ region descriptors \
 
 # Request and return pipelines and the last stage of the core reset under
 # each slice's rq, rb, st and rst_n pins, and the slice's so_out flops at
-# the south edge under its ft_out pins
+# the south edge under its ft_out pins. A pipeline stays within its slice's
+# width, because the pins of slices 1 and 2 reach the channel between them.
 set pipe_depth [dbu $::env(PIPE_BAND)]
 foreach inst $slices n {0 1 2 3} {
+  set outline [$inst getBBox]
   lassign [pin_span $inst rb_*] low high
+  set low [expr {max($low - $pin_channel, [$outline xMin])}]
+  set high [expr {min($high + $pin_channel, [$outline xMax])}]
   region side$n \
-    [list [expr {$low - $pin_channel}] [expr {$band_top - $halo - $pipe_depth}] [expr {$high + $pin_channel}] [expr {$band_top - $halo}]] \
+    [list $low [expr {$band_top - $halo - $pipe_depth}] $high [expr {$band_top - $halo}]] \
     [list "side\\\[$n\\\].u_request_pipe.*" "side\\\[$n\\\].u_return_pipe.*" "u_reset.slice_rst_n\\\[$n\\\]*"]
   lassign [pin_span $inst ft_out*] low high
   region feedthrough$n \
@@ -212,16 +220,45 @@ foreach inst $slices n {0 1 2 3} {
 # Reuse filter, arbiter, merger and the status registers stand at the
 # centre, above the setup pins, over the band less the so_out rows and the
 # pipelines. The status registers count every slice's errors, so they too
-# belong at equal distance from all four. The box is as wide as these cells
-# need at the region density. Columns of records by slice, and a wider or
-# denser box, all gave more global route overflow than this one.
+# belong at equal distance from all four. Columns of records by slice, and a
+# wider or denser box, all gave more global route overflow than one box.
 set centre_patterns {u_merger.* u_arbiter.* u_reuse_filter.* u_registers.*}
-set centre_area 0.0
+set centre_cells {}
 foreach inst [$block getInsts] {
   if {[matches $centre_patterns [string map {\\ ""} [$inst getName]]]} {
-    set master [$inst getMaster]
-    set centre_area [expr {$centre_area + [$master getWidth] * double([$master getHeight])}]
+    lappend centre_cells $inst
   }
+}
+
+# Flat synthesis leaves the gates between these cells without module names,
+# so they are found as the fan-in of the centre's cells, back to registers,
+# ports and macros, and join the region. The placer keeps every other cell
+# out of a region's box, and left outside, the merger's 16-to-1 select stood
+# in two heaps at the box's east and west ends, where every record output
+# had to cross the box edge to reach it.
+set inputs {}
+foreach inst $centre_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [sta::db_to_sta_pin $iterm]
+    }
+  }
+}
+set centre_gates {}
+foreach cell [get_fanin -to $inputs -flat -only_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || [$inst getRegion] ne "NULL"} continue
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} continue
+  if {[matches $centre_patterns [string map {\\ ""} [$inst getName]]]} continue
+  lappend centre_gates $inst
+}
+
+# The box is as wide as these cells need at the region density.
+set centre_area 0.0
+foreach inst [concat $centre_cells $centre_gates] {
+  set master [$inst getMaster]
+  set centre_area [expr {$centre_area + [$master getWidth] * double([$master getHeight])}]
 }
 set centre_low [expr {$margin + $south_edge}]
 set centre_high [expr {$band_top - $halo - $pipe_depth}]
@@ -229,7 +266,7 @@ set centre_w [expr {$centre_area / ($centre_high - $centre_low) / $::env(REGION_
 set centre_w [ceil_to [expr {int($centre_w)}] $site_w]
 region centre \
   [list [expr {$die_w / 2 - $centre_w / 2}] $centre_low [expr {$die_w / 2 + $centre_w / 2}] $centre_high] \
-  $centre_patterns
+  $centre_patterns {} $centre_gates
 
 # Pins. clk enters at the middle of the south edge, and the setup port
 # spreads to both sides of it.
