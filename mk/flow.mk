@@ -85,21 +85,21 @@ define logged
 endef
 
 # level targets
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-groute slice-route slice-gds slice-picture slice-abstract slice-check slice-check-selftest slice-clean
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-groute slice-route slice-gds slice-picture slice-final-picture slice-abstract slice-check slice-check-selftest slice-clean
 .PHONY: top-synth
 
-slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-groute slice-route slice-gds slice-picture slice-abstract slice-check slice-check-selftest:
+slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-groute slice-route slice-gds slice-picture slice-final-picture slice-abstract slice-check slice-check-selftest:
 	@$(MAKE) --no-print-directory -f tools/tools.mk -f mk/flow.mk LEVEL=vor_slice do-$(@:slice-%=%)
 
 top-synth:
-	@$(MAKE) --no-print-directory -f mk/flow.mk -f tools/tools.mk LEVEL=vor_top do-synth
+	@$(MAKE) --no-print-directory -f tools/tools.mk -f mk/flow.mk LEVEL=vor_top do-synth
 
 slice-clean:
 	rm -rf $(BUILD_ROOT)/vor_slice $(SYNTH_DIR)/vor_slice.*
 
 ifneq ($(LEVEL),)
 
-.PHONY: do-synth do-floorplan do-pdn do-place do-cts do-groute do-route do-gds do-picture do-abstract
+.PHONY: do-synth do-floorplan do-pdn do-place do-cts do-groute do-route do-gds do-picture do-final-picture do-abstract
 do-synth: $(SYNTH_NETLIST)
 do-floorplan: $(RESULTS_DIR)/2_floorplan.odb
 do-pdn: $(RESULTS_DIR)/3_pdn.odb
@@ -109,6 +109,7 @@ do-groute: $(RESULTS_DIR)/6_groute.odb
 do-route: $(RESULTS_DIR)/6_final.odb
 do-gds: $(RESULTS_DIR)/6_final.gds
 do-picture: $(REPORTS_DIR)/4_place.png
+do-final-picture: $(REPORTS_DIR)/6_final.png
 
 # synthesis
 SYNTH_SETTINGS := DESIGN_NAME SYNTH_BLACKBOXES SYNTH_RESETS LIB_FILES DONT_USE_CELLS TECH_LEF SC_LEF ADDITIONAL_LEFS
@@ -142,7 +143,7 @@ $(RESULTS_DIR)/3_pdn.odb $(RESULTS_DIR)/3_pdn.def &: $(STAMPS)/pdn
 	$(call logged,$(PNR) $(call stage_script,3_pdn.tcl),3_pdn)
 
 # placement, scan stitching and design repair
-PLACE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAIN_MAX DONT_USE_CELLS
+PLACE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAIN_MAX PIN_BUFFER DONT_USE_CELLS
 PLACE_SCRIPTS := $(call stage_script,4_place.tcl) flow/scripts/load.tcl flow/scripts/scan_stitch.tcl flow/scripts/utilization.tcl
 $(STAMPS)/place: $(RESULTS_DIR)/3_pdn.odb $(SDC_FILE) $(SDC_INCLUDES) $(PLACE_SCRIPTS) flow-force
 	$(call stamp,$(PLACE_SETTINGS))
@@ -191,12 +192,19 @@ $(STAMPS)/gds: $(RESULTS_DIR)/6_final.def flow/scripts/gds_merge.py flow-force
 $(RESULTS_DIR)/6_final.gds: $(STAMPS)/gds
 	$(call logged,$(LAYOUT_PYTHON) flow/scripts/gds_merge.py $(RESULTS_DIR)/6_final.def $@,6_gds)
 
-# layout picture, drawn by the open viewer from the DEF
-$(STAMPS)/picture: $(RESULTS_DIR)/4_place.def flow/scripts/picture.tcl flow-force
-	$(call stamp,)
+# layout pictures, drawn by the open viewer from the DEF: the placement with
+# its estimated congestion, and the routed level with its signal layers
+PICTURE_LAYERS_4_place := M1 M4
+PICTURE_CONGESTION_4_place := 1
+PICTURE_LAYERS_6_final = $(wordlist 1,$(patsubst M%,%,$(MAX_ROUTING_LAYER)),M1 M2 M3 M4 M5 M6 M7 M8 M9)
+PICTURE_CONGESTION_6_final := 0
+.PRECIOUS: $(STAMPS)/picture_%
+$(STAMPS)/picture_%: $(RESULTS_DIR)/%.def flow/scripts/picture.tcl flow-force
+	$(call stamp,PICTURE_LAYERS_$* PICTURE_CONGESTION_$* IMAGE_WIDTH)
 
-$(REPORTS_DIR)/4_place.png: $(STAMPS)/picture
-	$(call logged,env STAGE_DEF=$(RESULTS_DIR)/4_place.def IMAGE=$@ $(PICTURE) flow/scripts/picture.tcl,4_place_picture)
+$(REPORTS_DIR)/%.png: $(STAMPS)/picture_%
+	$(call logged,env STAGE_DEF=$(RESULTS_DIR)/$*.def IMAGE=$@ PICTURE_LAYERS="$(PICTURE_LAYERS_$*)" \
+	  PICTURE_CONGESTION=$(PICTURE_CONGESTION_$*) $(PICTURE) flow/scripts/picture.tcl,$*_picture)
 
 # abstract views for the level above: LEF, and Liberty at each corner from a
 # session of its own
@@ -228,7 +236,7 @@ do-check:
 
 # The globally routed database has no wires yet, so the routed check must fail on it.
 do-check-selftest:
-	@if $(MAKE) --no-print-directory -f mk/flow.mk -f tools/tools.mk LEVEL=$(LEVEL) do-check CHECK_STAGE=6_groute CHECK_ROUTED=1 > $(LOG_DIR)/check_selftest.log 2>&1; then \
+	@if $(MAKE) --no-print-directory -f tools/tools.mk -f mk/flow.mk LEVEL=$(LEVEL) do-check CHECK_STAGE=6_groute CHECK_ROUTED=1 > $(LOG_DIR)/check_selftest.log 2>&1; then \
 	  echo "the layout checks passed a database without detailed routes"; exit 1; \
 	else \
 	  grep "^FAIL" $(LOG_DIR)/check_selftest.log; echo "layout check self-test: failed as it must"; \

@@ -1,9 +1,9 @@
 # Layout targets of the top, on the shared rules of mk/flow.mk
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-picture top-clean
+.PHONY: top-floorplan top-pdn top-place top-cts top-groute top-route top-gds top-picture top-final-picture top-check top-clean
 
-top-floorplan top-pdn top-place top-cts top-picture:
-	@$(MAKE) --no-print-directory -f mk/flow.mk -f tools/tools.mk -f mk/flow_top.mk LEVEL=vor_top do-$(@:top-%=%)
+top-floorplan top-pdn top-place top-cts top-groute top-route top-gds top-picture top-final-picture top-check:
+	@$(MAKE) --no-print-directory -f tools/tools.mk -f mk/flow.mk -f mk/flow_top.mk LEVEL=vor_top do-$(@:top-%=%)
 
 top-clean:
 	rm -rf $(BUILD_ROOT)/vor_top
@@ -11,14 +11,16 @@ top-clean:
 # The top's own settings, and the slices' views, count among each stage's inputs.
 ifeq ($(LEVEL),vor_top)
 FLOORPLAN_SETTINGS += SLICE_CHANNEL SO_OUT_BAND PIPE_BAND REGION_DENSITY SETUP_PORT_SPAN
-$(STAMPS)/floorplan: $(SLICE_LEF)
+$(STAMPS)/floorplan: $(SLICE_LEF) $(BLOCK_LIB_SLOW)
 
 PDN_SETTINGS += PDN_M7_PITCH PDN_MESH_PITCH BUMP_PITCH BUMP_PAD
 
 PLACE_SETTINGS += SCAN_CHAINS SCAN_PORT_EDGE SCAN_END_EXCLUDE SM_PORT_BUFFER
-$(STAMPS)/place: $(SLICE_LIB_SLOW)
+$(STAMPS)/place: $(BLOCK_LIB_SLOW)
 
-$(STAMPS)/cts: $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+$(STAMPS)/cts $(STAMPS)/groute $(STAMPS)/route: $(BLOCK_LIB_SLOW) $(BLOCK_LIB_FAST)
 
-$(STAMPS)/picture: $(SLICE_LEF) $(FLOW_LEVEL_DIR)/config.mk
+$(STAMPS)/gds: $(SLICE_GDS)
+
+$(STAMPS)/picture_4_place $(STAMPS)/picture_6_final: $(SLICE_LEF) $(FLOW_LEVEL_DIR)/config.mk
 endif

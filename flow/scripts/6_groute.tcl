@@ -32,6 +32,7 @@ check_placement
 
 # The whole design is routed again (a few seconds), so that the final
 # guides come with their own overflow figures.
+file delete $reports/6_groute.congestion.rpt
 tee -file $reports/6_groute.congestion.txt {
   global_route -verbose -congestion_report_file $reports/6_groute.congestion.rpt
 }

@@ -39,10 +39,11 @@ def main():
     if top is None:
         sys.exit(f"no cell {design} in {def_path}")
 
-    # The reader draws each cell from its LEF. Cells with a layout in the
-    # kit's GDS are emptied and then filled from it, and cells that the kit
-    # ships without one (the SRAMs) stay as empty instances. Via cells keep
-    # the reader's geometry.
+    # The reader draws each cell from its LEF. Cells with a layout in a GDS
+    # file (the kit's cells, or a hardened block below the level) are
+    # emptied and then filled from it, and cells that the kit ships without
+    # one (the SRAMs) stay as empty instances. Via cells keep the reader's
+    # geometry.
     from_gds = library_cell_names(gds_files)
     used = {layout.cell(index).name for index in top.each_child_cell()}
     empty = set()
@@ -53,8 +54,13 @@ def main():
             layout.cell(name).clear()
             empty.add(name)
 
+    # A block's GDS holds its own copies of the kit's cells and of the via
+    # cells, whose names give their geometry. Each later copy replaces the
+    # earlier one, where the default would add their shapes together.
+    gds_options = db.LoadLayoutOptions()
+    gds_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
     for path in gds_files:
-        layout.read(path)
+        layout.read(path, gds_options)
 
     # cells of the libraries that the design doesn't place
     for cell in list(layout.top_cells()):

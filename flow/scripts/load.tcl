@@ -2,16 +2,30 @@
 # stage_input to a database or to "netlist", and may set stage_corners
 
 # The slow corner alone, or the slow and fast corners where a stage repairs
-# hold. The macros' single view serves both.
+# hold. The macros' single view serves both, and a hardened block below the
+# level brings a view of its own for each corner.
+proc corner_libraries {corner} {
+  set libraries {}
+  foreach name [dict get {
+    slow {LIB_FILES BLOCK_LIB_SLOW}
+    fast {LIB_FILES_FAST BLOCK_LIB_FAST}
+    typical {LIB_FILES_TYPICAL BLOCK_LIB_TYPICAL}
+  } $corner] {
+    if {[info exists ::env($name)]} {
+      lappend libraries {*}$::env($name)
+    }
+  }
+  return $libraries
+}
 if {[info exists stage_corners]} {
   define_corners {*}$stage_corners
   foreach corner $stage_corners {
-    foreach lib $::env([dict get {slow LIB_FILES fast LIB_FILES_FAST typical LIB_FILES_TYPICAL} $corner]) {
+    foreach lib [corner_libraries $corner] {
       read_liberty -corner $corner $lib
     }
   }
 } else {
-  foreach lib $::env(LIB_FILES) {
+  foreach lib [corner_libraries slow] {
     read_liberty $lib
   }
 }

@@ -33,8 +33,10 @@ proc stage_reports {stage corners} {
   if {[get_property [lindex [all_clocks] 0] is_propagated]} {
     set clock_report $reports/$stage.clock.rpt
     file delete $clock_report
+    # A hardened block's registers count with the latency inside it, so that
+    # the spread covers the slices' registers as well as the top's own.
     foreach corner $corners {
-      tee -quiet -append -file $clock_report [list report_clock_latency -corner $corner -digits 1]
+      tee -quiet -append -file $clock_report [list report_clock_latency -corner $corner -include_internal_latency -digits 1]
       tee -quiet -append -file $clock_report [list report_clock_skew -corner $corner -digits 1]
       tee -quiet -append -file $clock_report [list report_clock_skew -hold -corner $corner -digits 1]
     }

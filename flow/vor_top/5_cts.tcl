@@ -5,8 +5,6 @@ source flow/scripts/stage_reports.tcl
 set stage_input $::env(RESULTS_DIR)/4_place.odb
 set stage_corners {slow fast}
 source flow/scripts/load.tcl
-read_liberty -corner slow $::env(SLICE_LIB_SLOW)
-read_liberty -corner fast $::env(SLICE_LIB_FAST)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 

@@ -13,13 +13,15 @@ export ADDITIONAL_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 # signals up to M7, with M8 and M9 left to the supply mesh
 export MAX_ROUTING_LAYER := M7
 
-# slices: the abstract views of the hardened slice
+# slices: the abstract views and the layout of the hardened slice
 SLICE_VIEWS := $(BUILD_ROOT)/vor_slice/abstract
-export SLICE_LEF := $(SLICE_VIEWS)/vor_slice.lef
-export SLICE_LIB_SLOW := $(SLICE_VIEWS)/vor_slice_slow.lib
-export SLICE_LIB_TYPICAL := $(SLICE_VIEWS)/vor_slice_typical.lib
-export SLICE_LIB_FAST := $(SLICE_VIEWS)/vor_slice_fast.lib
+SLICE_LEF := $(SLICE_VIEWS)/vor_slice.lef
+SLICE_GDS := $(BUILD_ROOT)/vor_slice/6_final.gds
+export BLOCK_LIB_SLOW := $(SLICE_VIEWS)/vor_slice_slow.lib
+export BLOCK_LIB_TYPICAL := $(SLICE_VIEWS)/vor_slice_typical.lib
+export BLOCK_LIB_FAST := $(SLICE_VIEWS)/vor_slice_fast.lib
 export ADDITIONAL_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(SLICE_LEF)
+GDS_FILES += $(SLICE_GDS)
 
 # floorplan: bands are the least heights north and south of the slices, in
 # um; the other widths are in um too
