@@ -17,11 +17,13 @@ proc extract_routed_parasitics {} {
 }
 
 # Hold repair on the routed design: repair, reroute the touched nets,
-# extract again, and keep the round only if it gained.
+# extract again, and keep the round only if it gained. Only the ends that
+# miss the margin are padded: on the top's extracted routes, padding every
+# end near it took 21,800 buffers for 1,800 ends.
 proc repair_routed_hold {margin hold_args route_args} {
   repair_routed_timing \
     -hold_margin $margin \
-    -hold_args $hold_args \
+    -hold_args [concat -hold_missed_only $hold_args] \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -route_args $route_args
 }
