@@ -17,7 +17,7 @@ module vor_top_fifo #(
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
   logic [PTR_W-1:0]   write_ptr;
-  logic [PTR_W-1:0]   read_ptr;
+  logic [DEPTH-1:0]   read_select;
   logic [WIDTH-1:0]   entry [DEPTH];
   logic [COUNT_W-1:0] count_kept;
   logic [COUNT_W-1:0] count_popped;
@@ -40,7 +40,13 @@ module vor_top_fifo #(
     assign entry[i] = stored;
   end
 
-  assign head = entry[read_ptr];
+  // The read pointer is one-hot, so the head is a select of flops and pop
+  // only picks between two values of each bit.
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++)
+      head |= {WIDTH{read_select[i]}} & entry[i];
+  end
 
   // pointers; pop comes late, so it only picks between two counts
   assign count_kept = count + COUNT_W'(push);
@@ -49,13 +55,13 @@ module vor_top_fifo #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
-      read_ptr <= '0;
+      read_select <= DEPTH'(1);
       count <= '0;
     end else begin
       if (push)
         write_ptr <= (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
       if (pop)
-        read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       count <= pop ? count_popped : count_kept;
     end
   end

@@ -1,9 +1,9 @@
 // Beat merger. Each slice's beats are written straight from its return
 // pipeline into that slice's records, which it fills in request order. A queue
 // in grant order names the record of each setup beat (the arbiter picks it at
-// the grant), or none, and when its head is complete, beat 0 from the store and
-// beat 1 from the store or the return pipeline go together into the setup
-// output register.
+// the grant), or none. A slice sends the two beats of a read in consecutive
+// cycles, so once the head's beat 0 is stored, its beat 1 is stored or
+// arriving, and both go together into the setup output register.
 module vor_top_merger import vor_pkg::*; #(
   parameter int ORDER_DEPTH = 16,
   localparam int INDEX_W = $clog2(MERGE_RECORDS)
@@ -37,10 +37,15 @@ module vor_top_merger import vor_pkg::*; #(
   localparam int ENTRY_W = 1 + 2 + INDEX_W + 3 + 1 + 6;
   localparam int ORDER_COUNT_W = $clog2(ORDER_DEPTH + 1);
 
-  logic take;
+  // Wide registers are split over several clock gates, so that each gate is
+  // placed beside its own flops and the tree reaches it only a little ahead
+  // of them. The setup register gets the smaller groups, because its enable
+  // comes from su_ready late in the cycle.
+  localparam int STORE_GROUP_W = 128;
+  localparam int SETUP_GROUP_W = 64;
 
   // record store
-  logic [INDEX_W-1:0]             fill_index [SLICES];
+  logic [MERGE_RECORDS-1:0]       fill_record [SLICES];
   logic [RECORDS-1:0]             have_low;
   logic [RECORDS-1:0]             have_high;
   logic [RECORDS-1:0]             write_high;
@@ -52,44 +57,48 @@ module vor_top_merger import vor_pkg::*; #(
     for (genvar i = 0; i < MERGE_RECORDS; i++) begin : record
       localparam int R = s * MERGE_RECORDS + i;
 
-      logic              write_low;
-      logic              low_clk;
-      logic              high_clk;
-      logic [BEAT_W-1:0] low_beat;
-      logic [BEAT_W-1:0] high_beat;
+      logic write_low;
+      logic granted;
 
-      assign write_low = beat_valid[s] && !beat_number[s] && fill_index[s] == INDEX_W'(i);
-      assign write_high[R] = beat_valid[s] && beat_number[s] && fill_index[s] == INDEX_W'(i);
+      assign write_low = beat_valid[s] && !beat_number[s] && fill_record[s][i];
+      assign write_high[R] = beat_valid[s] && beat_number[s] && fill_record[s][i];
+      assign granted = order_valid && order_rec && order_slice == 2'(s) && order_index == INDEX_W'(i);
 
-      vor_clock_gate u_low_gate (
-        .clk(clk),
-        .enable(write_low),
-        .test_enable(scan_en),
-        .gated_clk(low_clk)
-      );
+      for (genvar g = 0; g < BEAT_W / STORE_GROUP_W; g++) begin : group
+        logic                     low_clk;
+        logic                     high_clk;
+        logic [STORE_GROUP_W-1:0] low_part;
+        logic [STORE_GROUP_W-1:0] high_part;
 
-      vor_clock_gate u_high_gate (
-        .clk(clk),
-        .enable(write_high[R]),
-        .test_enable(scan_en),
-        .gated_clk(high_clk)
-      );
+        vor_clock_gate u_low_gate (
+          .clk(clk),
+          .enable(write_low),
+          .test_enable(scan_en),
+          .gated_clk(low_clk)
+        );
 
-      always_ff @(posedge low_clk)
-        low_beat <= beat_data[s];
+        vor_clock_gate u_high_gate (
+          .clk(clk),
+          .enable(write_high[R]),
+          .test_enable(scan_en),
+          .gated_clk(high_clk)
+        );
 
-      always_ff @(posedge high_clk)
-        high_beat <= beat_data[s];
+        always_ff @(posedge low_clk)
+          low_part <= beat_data[s][STORE_GROUP_W*g +: STORE_GROUP_W];
 
-      assign low_half[R] = low_beat;
-      assign high_half[R] = high_beat;
+        always_ff @(posedge high_clk)
+          high_part <= beat_data[s][STORE_GROUP_W*g +: STORE_GROUP_W];
 
-      // leaving wins over a beat 1 that arrives for the same record
+        assign low_half[R][STORE_GROUP_W*g +: STORE_GROUP_W] = low_part;
+        assign high_half[R][STORE_GROUP_W*g +: STORE_GROUP_W] = high_part;
+      end
+
+      // The flags clear when the arbiter grants the record again, long after
+      // it left and well before its next beat, so that su_ready stays out of
+      // them.
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          have_low[R] <= 1'b0;
-          have_high[R] <= 1'b0;
-        end else if (take && head_record[R]) begin
+        if (!rst_n || granted) begin
           have_low[R] <= 1'b0;
           have_high[R] <= 1'b0;
         end else begin
@@ -99,23 +108,27 @@ module vor_top_merger import vor_pkg::*; #(
       end
     end
 
+    // the record to fill, one-hot
     always_ff @(posedge clk) begin
       if (!rst_n)
-        fill_index[s] <= '0;
+        fill_record[s] <= MERGE_RECORDS'(1);
       else if (beat_valid[s] && beat_number[s])
-        fill_index[s] <= (fill_index[s] == INDEX_W'(MERGE_RECORDS - 1)) ? '0 : fill_index[s] + 1'b1;
+        fill_record[s] <= {fill_record[s][MERGE_RECORDS-2:0], fill_record[s][MERGE_RECORDS-1]};
     end
 
     beat_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      beat_valid[s] |-> beat_number[s] == have_low[s * MERGE_RECORDS + int'(fill_index[s])])
+      beat_valid[s] |-> beat_number[s] == ((fill_record[s] & have_low[s*MERGE_RECORDS +: MERGE_RECORDS]) != '0))
       else $error("vor_top_merger: beat out of order from slice %0d", s);
+
+    beat_pair: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      beat_valid[s] && !beat_number[s] |=> beat_valid[s] && beat_number[s])
+      else $error("vor_top_merger: beat 1 from slice %0d did not follow its beat 0", s);
   end
 
   // order queue
   logic [ENTRY_W-1:0]       order_head;
   logic [ORDER_COUNT_W-1:0] order_count;
   logic                     next_load;
-  logic                     head_load;
 
   vor_top_fifo #(
     .WIDTH(ENTRY_W),
@@ -131,7 +144,7 @@ module vor_top_merger import vor_pkg::*; #(
     .count(order_count)
   );
 
-  // next entry, decoded, so that the head and its selects load from flops
+  // head of the order, and the entry behind it
   logic               next_valid;
   logic               next_rec;
   logic [RECORDS-1:0] next_record;
@@ -139,6 +152,51 @@ module vor_top_merger import vor_pkg::*; #(
   logic [2:0]         next_pos;
   logic               next_last;
   logic [5:0]         next_src;
+  logic               head_valid;
+  logic               head_rec;
+  logic [SLICES-1:0]  head_slice;
+  logic [2:0]         head_pos;
+  logic               head_last;
+  logic [5:0]         head_src;
+  logic               head_ready;
+
+  assign head_ready = head_valid && (!head_rec || (head_record & have_low) != '0);
+
+  // Every step that su_ready decides is formed for both of its values from
+  // flops, and su_ready then picks one, because it arrives late from the port.
+  // The two forms are kept as nets, so that synthesis leaves su_ready at the
+  // last gate instead of merging them back.
+  (* keep *) logic take_if_ready;
+  (* keep *) logic take_if_stalled;
+  (* keep *) logic head_load_if_ready;
+  (* keep *) logic head_load_if_stalled;
+  (* keep *) logic next_load_if_ready;
+  (* keep *) logic next_load_if_stalled;
+  logic            take;
+  logic            head_load;
+
+  assign take_if_ready = head_ready;
+  assign take_if_stalled = head_ready && !su_valid;
+  assign head_load_if_ready = next_valid && (!head_valid || take_if_ready);
+  assign head_load_if_stalled = next_valid && (!head_valid || take_if_stalled);
+  assign next_load_if_ready = order_count != '0 && (!next_valid || head_load_if_ready);
+  assign next_load_if_stalled = order_count != '0 && (!next_valid || head_load_if_stalled);
+
+  assign take = su_ready ? take_if_ready : take_if_stalled;
+  assign head_load = su_ready ? head_load_if_ready : head_load_if_stalled;
+  assign next_load = su_ready ? next_load_if_ready : next_load_if_stalled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+      head_valid <= 1'b0;
+    end else begin
+      next_valid <= next_load || (next_valid && !head_load);
+      head_valid <= head_load || (head_valid && !take);
+    end
+  end
+
+  // next entry, decoded, so that the head and its selects load from flops
   logic               entry_rec;
   logic [1:0]         entry_slice;
   logic [INDEX_W-1:0] entry_index;
@@ -148,7 +206,6 @@ module vor_top_merger import vor_pkg::*; #(
   logic               next_clk;
 
   assign {entry_rec, entry_slice, entry_index, entry_pos, entry_last, entry_src} = order_head;
-  assign next_load = order_count != '0 && (!next_valid || head_load);
 
   vor_clock_gate u_next_gate (
     .clk(clk),
@@ -166,26 +223,7 @@ module vor_top_merger import vor_pkg::*; #(
     next_src <= entry_src;
   end
 
-  // head of the order
-  logic               head_valid;
-  logic               head_rec;
-  logic [SLICES-1:0]  head_slice;
-  logic [2:0]         head_pos;
-  logic               head_last;
-  logic [5:0]         head_src;
-  logic               head_clk;
-
-  assign head_load = next_valid && (!head_valid || take);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      next_valid <= 1'b0;
-      head_valid <= 1'b0;
-    end else begin
-      next_valid <= next_load || (next_valid && !head_load);
-      head_valid <= head_load || (head_valid && !take);
-    end
-  end
+  logic head_clk;
 
   vor_clock_gate u_head_gate (
     .clk(clk),
@@ -205,11 +243,12 @@ module vor_top_merger import vor_pkg::*; #(
 
   // Where beat 1 of the head comes from is registered, so the 512-bit
   // select fans out straight from flops: the store once beat 1 is in it,
-  // else the return pipeline. Both outcomes are formed ahead of head_load,
-  // which comes late from su_ready.
+  // else the return pipeline.
   logic [RECORDS-1:0] high_present;
   logic [RECORDS-1:0] stay_stored;
   logic [RECORDS-1:0] load_stored;
+  logic [SLICES-1:0]  stay_live;
+  logic [SLICES-1:0]  load_live;
   logic [RECORDS-1:0] high_stored;
   logic [SLICES-1:0]  high_live;
 
@@ -217,27 +256,15 @@ module vor_top_merger import vor_pkg::*; #(
   assign stay_stored = head_record & high_present;
   assign load_stored = next_record & high_present;
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      high_stored <= load_stored;
-      high_live <= load_stored == '0 ? next_slice : '0;
-    end else begin
-      high_stored <= stay_stored;
-      high_live <= stay_stored == '0 ? head_slice : '0;
-    end
+  for (genvar s = 0; s < SLICES; s++) begin : live
+    assign stay_live[s] = head_slice[s] && stay_stored[s*MERGE_RECORDS +: MERGE_RECORDS] == '0;
+    assign load_live[s] = next_slice[s] && load_stored[s*MERGE_RECORDS +: MERGE_RECORDS] == '0;
   end
 
-  // complete when beat 0 is stored and beat 1 is stored or arriving
-  logic head_have_low;
-  logic head_have_high;
-  logic head_arriving;
-  logic head_ready;
-
-  assign head_have_low = (head_record & have_low) != '0;
-  assign head_have_high = high_stored != '0;
-  assign head_arriving = (head_slice & beat_valid & beat_number) != '0;
-  assign head_ready = head_valid && (!head_rec || (head_have_low && (head_have_high || head_arriving)));
-  assign take = head_ready && (!su_valid || su_ready);
+  always_ff @(posedge clk) begin
+    high_stored <= head_load ? load_stored : stay_stored;
+    high_live <= head_load ? load_live : stay_live;
+  end
 
   // record select
   logic [BEAT_W-1:0] low_select;
@@ -255,9 +282,6 @@ module vor_top_merger import vor_pkg::*; #(
   end
 
   // setup output register
-  logic data_clk;
-  logic side_clk;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       su_valid <= 1'b0;
@@ -271,6 +295,8 @@ module vor_top_merger import vor_pkg::*; #(
       record_taken <= su_valid && su_ready && su_rec;
     end
   end
+
+  logic side_clk;
 
   vor_clock_gate u_side_gate (
     .clk(clk),
@@ -293,14 +319,27 @@ module vor_top_merger import vor_pkg::*; #(
     end
   end
 
-  vor_clock_gate u_data_gate (
-    .clk(clk),
-    .enable(take && head_rec),
-    .test_enable(scan_en),
-    .gated_clk(data_clk)
-  );
+  logic                data_load;
+  logic [RECORD_W-1:0] setup_next;
 
-  always_ff @(posedge data_clk)
-    su_data <= {high_select, low_select};
+  assign data_load = take && head_rec;
+  assign setup_next = {high_select, low_select};
+
+  for (genvar g = 0; g < RECORD_W / SETUP_GROUP_W; g++) begin : setup_group
+    logic                     data_clk;
+    logic [SETUP_GROUP_W-1:0] data_part;
+
+    vor_clock_gate u_data_gate (
+      .clk(clk),
+      .enable(data_load),
+      .test_enable(scan_en),
+      .gated_clk(data_clk)
+    );
+
+    always_ff @(posedge data_clk)
+      data_part <= setup_next[SETUP_GROUP_W*g +: SETUP_GROUP_W];
+
+    assign su_data[SETUP_GROUP_W*g +: SETUP_GROUP_W] = data_part;
+  end
 
 endmodule

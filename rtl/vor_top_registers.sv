@@ -75,11 +75,6 @@ module vor_top_registers import vor_pkg::*; (
   logic [31:0] err_count [ERROR_KINDS];
 
   for (genvar k = 0; k < ERROR_KINDS; k++) begin : kind
-    logic        clear;
-    logic [32:0] total;
-    logic        count_clk;
-    logic [31:0] count;
-
     always_ff @(posedge clk) begin
       if (!rst_n)
         error_sum[k] <= '0;
@@ -87,65 +82,40 @@ module vor_top_registers import vor_pkg::*; (
         error_sum[k] <= 3'(slice_error[0][k]) + 3'(slice_error[1][k]) + 3'(slice_error[2][k]) + 3'(slice_error[3][k]);
     end
 
-    assign clear = write_now && access_index == 4'(4 + k);
-    assign total = {1'b0, err_count[k]} + 33'(error_sum[k]);
-
-    vor_clock_gate u_count_gate (
+    vor_top_counter #(
+      .ADD_W(3),
+      .SATURATE(1'b1)
+    ) u_count (
       .clk(clk),
-      .enable(clear || error_sum[k] != '0 || !rst_n),
-      .test_enable(scan_en),
-      .gated_clk(count_clk)
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clear(write_now && access_index == 4'(4 + k)),
+      .add(error_sum[k]),
+      .count(err_count[k])
     );
-
-    // saturates at all ones
-    always_ff @(posedge count_clk) begin
-      if (!rst_n || clear)
-        count <= '0;
-      else
-        count <= total[32] ? '1 : total[31:0];
-    end
-
-    assign err_count[k] = count;
   end
 
   // triangle and record counts
   logic [31:0] tri_count;
   logic [31:0] rec_count;
-  logic        tri_clear;
-  logic        rec_clear;
-  logic        tri_clk;
-  logic        rec_clk;
 
-  assign tri_clear = write_now && access_index == 4'd8;
-  assign rec_clear = write_now && access_index == 4'd9;
-
-  vor_clock_gate u_tri_gate (
+  vor_top_counter u_tri_count (
     .clk(clk),
-    .enable(tri_clear || descriptor_accepted || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(tri_clk)
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .clear(write_now && access_index == 4'd8),
+    .add(descriptor_accepted),
+    .count(tri_count)
   );
 
-  always_ff @(posedge tri_clk) begin
-    if (!rst_n || tri_clear)
-      tri_count <= '0;
-    else
-      tri_count <= tri_count + 1'b1;
-  end
-
-  vor_clock_gate u_rec_gate (
+  vor_top_counter u_rec_count (
     .clk(clk),
-    .enable(rec_clear || record_taken || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(rec_clk)
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .clear(write_now && access_index == 4'd9),
+    .add(record_taken),
+    .count(rec_count)
   );
-
-  always_ff @(posedge rec_clk) begin
-    if (!rst_n || rec_clear)
-      rec_count <= '0;
-    else
-      rec_count <= rec_count + 1'b1;
-  end
 
   // read value, held while the acknowledge is high
   logic [31:0] read_value;

@@ -1,9 +1,11 @@
-// Reuse filter. The first stage compares a triangle's references with the
-// previous triangle's and marks the positions it keeps. The second stage
-// sends one setup item for each other distinct reference, in the order of
-// first naming, or one empty item when the triangle reads nothing. A release
-// rides on the triangle's last read of ref0's slice, or else on its last item
-// as a request of its own to that slice.
+// Reuse filter. The first stage holds a triangle's descriptor as the prefetch
+// queue gives it. On the way into the second stage, its references are
+// compared with those of the previous triangle, which the second stage still
+// holds, and the positions it keeps are marked. The second stage sends one
+// setup item for each other distinct reference, in the order of first naming,
+// or one empty item when the triangle reads nothing. A release rides on the
+// triangle's last read of ref0's slice, or else on its last item as a request
+// of its own to that slice.
 module vor_top_reuse_filter import vor_pkg::*; (
   input  logic               clk,
   input  logic               rst_n,
@@ -27,38 +29,12 @@ module vor_top_reuse_filter import vor_pkg::*; (
   logic emit;
   logic emit_last;
 
-  // stage 1: compare with the previous triangle
+  // stage 1: the descriptor as it leaves the prefetch queue
   logic              first_valid;
-  logic              have_prev;
   logic [DESC_W-1:0] first_desc;
-  logic [2:0]        first_keep;
-  logic [5:0]        first_src;
-  logic [2:0]        first_dup;
-  logic [REF_W-1:0]  in_ref [3];
-  logic [REF_W-1:0]  prev_ref [3];
-  logic [2:0]        keep;
-  logic [5:0]        src;
-
-  for (genvar p = 0; p < 3; p++) begin : position
-    logic [2:0] match;
-    logic       released;
-
-    assign in_ref[p] = in_desc[REF_W*p +: REF_W];
-    assign prev_ref[p] = first_desc[REF_W*p +: REF_W];
-
-    for (genvar q = 0; q < 3; q++) begin : previous
-      assign match[q] = have_prev && in_ref[p] == prev_ref[q];
-    end
-
-    // a reference in the group that the previous triangle released is read again
-    assign released = first_desc[DESC_W-1] && in_ref[p][REF_W-1:5] == prev_ref[0][REF_W-1:5];
-    assign keep[p] = match != '0 && !released;
-    assign src[2*p +: 2] = !keep[p] ? 2'd3 : match[0] ? 2'd0 : match[1] ? 2'd1 : 2'd2;
-  end
+  logic              first_clk;
 
   assign in_take = in_valid && (!first_valid || move);
-
-  logic first_clk;
 
   vor_clock_gate u_first_gate (
     .clk(clk),
@@ -67,43 +43,62 @@ module vor_top_reuse_filter import vor_pkg::*; (
     .gated_clk(first_clk)
   );
 
-  always_ff @(posedge first_clk) begin
+  always_ff @(posedge first_clk)
     first_desc <= in_desc;
-    first_keep <= keep;
-    first_src <= src;
-    first_dup[0] <= in_ref[1] == in_ref[0];
-    first_dup[1] <= in_ref[2] == in_ref[0];
-    first_dup[2] <= in_ref[2] == in_ref[1];
-  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       first_valid <= 1'b0;
-      have_prev <= 1'b0;
-    end else begin
+    else
       first_valid <= in_take || (first_valid && !move);
-      have_prev <= have_prev || in_take;
-    end
   end
 
-  // records to read and where the release goes
-  logic [REF_W-1:0] first_ref [3];
-  logic [2:0]       fresh;
-  logic [2:0]       same_slice;
-  logic [2:0]       read_there;
-  logic             release_flag;
-  logic [2:0]       attach;
-  logic             alone;
-  logic [8:0]       pos_all;
+  // Compare with the previous triangle in stage 2. The prefetch queue is
+  // placed far from here, so the compare starts from stage 1 and not from
+  // the queue's output.
+  logic               have_prev;
+  logic               second_rel;
+  logic [3*REF_W-1:0] second_refs;
+  logic [REF_W-1:0]   first_ref [3];
+  logic [REF_W-1:0]   prev_ref [3];
+  logic [2:0]         keep;
+  logic [5:0]         src;
+  logic [2:0]         dup;
+  logic [2:0]         same_slice;
 
-  for (genvar p = 0; p < 3; p++) begin : first_position
+  for (genvar p = 0; p < 3; p++) begin : position
+    logic [2:0] match;
+    logic       released;
+
     assign first_ref[p] = first_desc[REF_W*p +: REF_W];
+    assign prev_ref[p] = second_refs[REF_W*p +: REF_W];
+
+    for (genvar q = 0; q < 3; q++) begin : previous
+      assign match[q] = have_prev && first_ref[p] == prev_ref[q];
+    end
+
+    // a reference in the group that the previous triangle released is read again
+    assign released = second_rel && first_ref[p][REF_W-1:5] == prev_ref[0][REF_W-1:5];
+    assign keep[p] = match != '0 && !released;
+    assign src[2*p +: 2] = !keep[p] ? 2'd3 : match[0] ? 2'd0 : match[1] ? 2'd1 : 2'd2;
     assign same_slice[p] = first_ref[p][REF_W-1 -: 2] == first_ref[0][REF_W-1 -: 2];
   end
 
-  assign fresh[0] = !first_keep[0];
-  assign fresh[1] = !first_keep[1] && !first_dup[0];
-  assign fresh[2] = !first_keep[2] && !first_dup[1] && !first_dup[2];
+  assign dup[0] = first_ref[1] == first_ref[0];
+  assign dup[1] = first_ref[2] == first_ref[0];
+  assign dup[2] = first_ref[2] == first_ref[1];
+
+  // records to read and where the release goes
+  logic [2:0] fresh;
+  logic [2:0] read_there;
+  logic       release_flag;
+  logic [2:0] attach;
+  logic       alone;
+  logic [8:0] pos_all;
+
+  assign fresh[0] = !keep[0];
+  assign fresh[1] = !keep[1] && !dup[0];
+  assign fresh[2] = !keep[2] && !dup[1] && !dup[2];
   assign read_there = fresh & same_slice;
   assign release_flag = first_desc[DESC_W-1];
 
@@ -113,15 +108,14 @@ module vor_top_reuse_filter import vor_pkg::*; (
   assign alone = release_flag && read_there == '0;
 
   // positions filled by the record first named at each position
-  assign pos_all[2:0] = {first_dup[1], first_dup[0], 1'b1};
-  assign pos_all[5:3] = {first_dup[2], 1'b1, first_dup[0]};
-  assign pos_all[8:6] = {1'b1, first_dup[2], first_dup[1]};
+  assign pos_all[2:0] = {dup[1], dup[0], 1'b1};
+  assign pos_all[5:3] = {dup[2], 1'b1, dup[0]};
+  assign pos_all[8:6] = {1'b1, dup[2], dup[1]};
 
   // stage 2: one item a cycle
   logic               second_valid;
   logic [2:0]         second_left;
   logic               second_empty;
-  logic [3*REF_W-1:0] second_refs;
   logic [8:0]         second_pos;
   logic [2:0]         second_attach;
   logic               second_alone;
@@ -143,12 +137,13 @@ module vor_top_reuse_filter import vor_pkg::*; (
   always_ff @(posedge second_clk) begin
     second_empty <= fresh == '0;
     second_refs <= first_desc[3*REF_W-1:0];
+    second_rel <= release_flag;
     second_pos <= pos_all;
     second_attach <= attach;
     second_alone <= alone;
     second_release_slice <= first_ref[0][REF_W-1 -: 2];
     second_group <= first_ref[0][5 +: GROUP_W];
-    second_src <= first_src;
+    second_src <= src;
   end
 
   logic [2:0]       pick;
@@ -177,9 +172,11 @@ module vor_top_reuse_filter import vor_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      have_prev <= 1'b0;
       second_valid <= 1'b0;
       second_left <= '0;
     end else begin
+      have_prev <= have_prev || move;
       second_valid <= move || (second_valid && !(emit && emit_last));
       if (move)
         second_left <= fresh;
