@@ -13,15 +13,57 @@ include mk/flat.mk
 SIGNOFF := signoff
 LEVELS := vor_slice vor_top
 
-.PHONY: ci bench early targets signoff
+.PHONY: ci ci-checks ci-layout bench bench-slice bench-top early-slice early-top slack signoff
 
-# what CI runs on every landing
-ci: bench
+# What CI runs on every landing: the testbench at both levels beside the
+# layout of both levels, each checked as it is built.
+ci:
+	$(MAKE) --no-print-directory -j 3 ci-checks bench ci-layout
 
-# testbench on the RTL, at both levels
-bench:
-	$(SIGNOFF) run signoff/vor_slice.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/vor_top.toml --only lock,design,bench
+ci-checks: targets-selftest slack-selftest xcheck xcheck-selftest
+	python3 model/vor_model.py
+
+# testbench, mutants and coverage on the RTL, at both levels
+BENCH_CHECKS ?= lock,design,bench,mutants
+bench: bench-slice bench-top
+
+bench-slice:
+	$(SIGNOFF) run signoff/vor_slice.toml --only $(BENCH_CHECKS) -j 4 --out build/signoff/vor_slice.bench
+
+bench-top:
+	$(SIGNOFF) run signoff/vor_top.toml --only $(BENCH_CHECKS) -j 4 --out build/signoff/vor_top.bench
+
+# the layout of both levels as far as it goes, with its checks
+ci-layout:
+	$(MAKE) --no-print-directory slice-route slice-gds slice-abstract
+	$(MAKE) --no-print-directory slice-check slice-check-selftest early-slice
+	python3 scripts/check_slack.py --level vor_slice --summary build/vor_slice/reports/6_final.summary.txt
+	$(MAKE) --no-print-directory equiv-slice SLICE_NETLIST=build/vor_slice/6_final.v
+	$(MAKE) --no-print-directory scan-slice scan-slice-selftest SLICE_NETLIST=build/vor_slice/6_final.v
+	$(MAKE) --no-print-directory $(TOP_LAST)
+	$(MAKE) --no-print-directory top-check CHECK_STAGE=$(TOP_LAST_STAGE) early-top
+	python3 scripts/check_slack.py --level vor_top --summary build/vor_top/reports/$(TOP_LAST_STAGE).summary.txt
+	$(MAKE) --no-print-directory equiv-top TOP_NETLIST=build/vor_top/$(TOP_LAST_STAGE).v
+	$(MAKE) --no-print-directory scan-top SLICE_NETLIST=build/vor_slice/6_final.v TOP_NETLIST=build/vor_top/$(TOP_LAST_STAGE).v
+	$(MAKE) --no-print-directory targets
+
+# the top's last stage that CI runs: detailed routing once the top routes
+TOP_LAST ?= top-route
+TOP_LAST_STAGE ?= 6_final
+
+# constraints and taps of each placed level
+early-slice:
+	$(SIGNOFF) run signoff/vor_slice.toml --early build/vor_slice/4_place.def
+
+early-top:
+	$(SIGNOFF) run signoff/vor_top.toml --early build/vor_top/4_place.def
+
+# every level from a clean checkout to GDS, then sign-off, slice first
+signoff:
+	$(MAKE) --no-print-directory slice-gds slice-abstract top-gds
+	$(SIGNOFF) run signoff/vor_slice.toml
+	$(SIGNOFF) run signoff/vor_top.toml
+	$(MAKE) --no-print-directory flat scan-slice scan-top xcheck targets
 
 # floorplan and scan targets of the placed levels
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -31,6 +73,9 @@ TARGET_LEFS := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t
 targets: targets-selftest
 	python3 scripts/check_targets.py --level vor_slice --stage floorplan --def build/vor_slice/2_floorplan.def --lef $(TARGET_LEFS) --max-layer M6
 	python3 scripts/check_targets.py --level vor_slice --stage place --def build/vor_slice/4_place.def --lef $(TARGET_LEFS) --max-layer M6
+	python3 scripts/check_targets.py --level vor_slice --stage route --def build/vor_slice/6_final.def --lef $(TARGET_LEFS) --max-layer M6
+	python3 scripts/check_targets.py --level vor_top --stage place --def build/vor_top/4_place.def --lef $(TARGET_LEFS) build/vor_slice/abstract/vor_slice.lef --max-layer M7
+	test ! -e build/vor_top/6_final.def || python3 scripts/check_targets.py --level vor_top --stage route --def build/vor_top/6_final.def --lef $(TARGET_LEFS) build/vor_slice/abstract/vor_slice.lef --max-layer M7
 
 # the target script must fail on a floorplan that breaks every target
 targets-selftest:

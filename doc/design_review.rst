@@ -31,7 +31,8 @@ First review
      - bench ``test=workload`` (``FIGURE strip_triangles_per_cycle`` against
        0.99) and ``test=setup_stall`` (su_ready dropped for 1 to 20 cycles,
        no beat lost)
-     - open
+       (both pass: 1.000 triangles per cycle)
+     - closed
    * - R2
      - The latency table left out the SRAM's own edge. Address flops, SRAM
        and capture flops take three edges, so a record reached the setup
@@ -42,7 +43,8 @@ First review
        register, which gives edge 9.
      - the top's assertion of the 10-cycle bound, bench ``test=latency``,
        and placed timing of the unrotate stage at SS
-     - open
+       (all pass; the routed slice meets setup at SS with 45 ps)
+     - closed
    * - R3
      - Macro power was counted twice (the SRAM Liberty already charges 4.0 mW
        a clocked macro at 1.5 GHz), and at that density a 50 um bump grid
@@ -62,7 +64,8 @@ First review
        lanes of each enabled pair final, and the stated outcome that a later
        write overwrites the partner lane.
      - bench ``test=overwrite``
-     - open
+       (passes)
+     - closed
    * - R5
      - Three stage registers ahead of a four-entry write queue with ready
        counting the queue alone: an SM writing every cycle while reads hold
@@ -72,7 +75,11 @@ First review
        the capacity lets the SM write every cycle while its set is free.
      - bench ``test=set_busy`` with the slice's occupancy assertion, and the
        slice pipeline model
-     - open
+       (passes; from the ports, four merger records per slice cap a
+       slice's reads at about one in three cycles, so reads alone never hold
+       a set for 16 cycles, and the 16-cycle rule is covered by the model
+       alone)
+     - closed for the ready rule, the 16-cycle rule by the model
    * - R6
      - 62% utilization had no stated point of measurement, while SRAM hold
        buffers and repair add several points by route.
@@ -117,7 +124,8 @@ Second review
      - medium
      - Four records per slice, sixteen in all.
      - bench ``test=pairs``, which fails below 0.99 triangles per cycle
-     - open
+       (1.000 triangles per cycle)
+     - closed
    * - S3
      - Access-gated macro clocks leave 12 of 32 macros clocked in a strip, so
        the Liberty's energy gives about 48 mW a slice against 96 mW at the

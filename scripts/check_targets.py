@@ -224,7 +224,11 @@ def main():
         failures.append(f"utilization {utilization:.1f}% at floorplan, target {SLICE_UTILIZATION}%")
 
     # channels
-    boxes = [macro_box(c, sizes) for c in components if sizes[c[1]][2].startswith("BLOCK") and c[2] is not None]
+    # At the top the limit is on the plain channels between slices; the
+    # descriptor SRAMs' shared pin channel is not one of them.
+    channel_masters = {"vor_top": ("vor_slice",)}.get(args.level)
+    boxes = [macro_box(c, sizes) for c in components if sizes[c[1]][2].startswith("BLOCK") and c[2] is not None
+             and (channel_masters is None or c[1] in channel_masters)]
     gaps = channel_widths(boxes)
     widest = max(gaps) if gaps else 0.0
     print(f"macros {len(boxes)}, channels {len(gaps)}, widest {widest:.2f} um")
