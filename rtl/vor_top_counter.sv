@@ -1,7 +1,7 @@
-// 32-bit event count, kept in bytes. The low byte adds the events. Each upper
-// byte steps on the carry into it and keeps a flag that it is all ones, so
-// that carry is an AND of the flags below, and the count is exact in every
-// cycle. A clear wins over that cycle's events.
+// 32-bit event count, kept in bytes. The events go into the low bits of the
+// low byte. Every other part of the count steps on the carry into it and
+// keeps a flag that it is all ones, so each carry is an AND of flags and the
+// count is exact in every cycle. A clear wins over that cycle's events.
 module vor_top_counter #(
   parameter int ADD_W = 1,
   parameter bit SATURATE = 1'b0
@@ -18,21 +18,35 @@ module vor_top_counter #(
 
   logic             restart;
   logic [BYTES-1:1] carry;
+  logic [BYTES-1:1] full;
+  logic             saturated;
   logic             overflow;
 
   assign restart = !rst_n || clear;
 
-  // Low byte. The events go into its ADD_W low bits, and the rest of the
-  // byte steps on their carry, so the carry out of the byte is an AND and not
-  // an adder's chain.
+  // A count that saturates holds its upper bytes once they are all ones,
+  // and the low byte then stops at all ones.
+  assign saturated = SATURATE && full == '1;
+  assign overflow = carry[1] && saturated;
+
+  // low byte: the events, and the rest of the byte above them
   logic [ADD_W:0] small_sum;
-  logic [7:0]     low_sum;
+  logic [7:0]     low_next;
   logic           low_clk;
   logic [7:0]     low;
+  logic           rest_full;
 
   assign small_sum = {1'b0, low[ADD_W-1:0]} + (ADD_W + 1)'(add);
-  assign low_sum = {low[7:ADD_W] + (8 - ADD_W)'(small_sum[ADD_W]), small_sum[ADD_W-1:0]};
-  assign carry[1] = small_sum[ADD_W] && low[7:ADD_W] == '1;
+  assign carry[1] = small_sum[ADD_W] && rest_full;
+
+  always_comb begin
+    if (restart)
+      low_next = '0;
+    else if (overflow)
+      low_next = '1;
+    else
+      low_next = {low[7:ADD_W] + (8 - ADD_W)'(small_sum[ADD_W]), small_sum[ADD_W-1:0]};
+  end
 
   vor_clock_gate u_low_gate (
     .clk(clk),
@@ -42,23 +56,23 @@ module vor_top_counter #(
   );
 
   always_ff @(posedge low_clk) begin
-    if (restart)
-      low <= '0;
-    else if (SATURATE && overflow)
-      low <= '1;
-    else
-      low <= low_sum;
+    low <= low_next;
+    rest_full <= low_next[7:ADD_W] == '1;
   end
 
   assign count[7:0] = low;
 
-  // upper bytes; a saturated count holds them at all ones
+  // upper bytes
   for (genvar b = 1; b < BYTES; b++) begin : upper
     logic       step;
     logic       byte_clk;
     logic [7:0] value;
 
-    assign step = carry[b] && !restart && !(SATURATE && overflow);
+    assign step = carry[b] && !restart && !saturated;
+
+    if (b < BYTES - 1) begin : next
+      assign carry[b+1] = carry[b] && full[b];
+    end
 
     vor_clock_gate u_gate (
       .clk(clk),
@@ -76,19 +90,19 @@ module vor_top_counter #(
         value <= '0;
     end
 
-    // all-ones flag, below the top byte
-    if (b < BYTES - 1) begin : flag
+    // the top byte of a wrapping count needs no flag
+    if (b < BYTES - 1 || SATURATE) begin : flag
       logic all_ones;
 
       always_ff @(posedge byte_clk)
         all_ones <= step && value == 8'hfe;
 
-      assign carry[b+1] = carry[b] && all_ones;
+      assign full[b] = all_ones;
+    end else begin : no_flag
+      assign full[b] = 1'b0;
     end
 
     assign count[8*b +: 8] = value;
   end
-
-  assign overflow = carry[BYTES-1] && count[31:24] == '1;
 
 endmodule
