@@ -382,7 +382,8 @@ read. A release of an unheld group is an error and is ignored.
 
 Reads leave the slice in request order. Beat 0 of a read is on ``rb_data``
 five cycles after the cycle in which its request is on ``rq_*`` when the queue
-is empty and the set is free, and beat 1 follows in the next cycle.
+is empty and the set is free. Beat 1 always follows beat 0 in the next cycle,
+whatever the contention, and the top relies on it.
 ``st_credit`` pulses once for each request, when it leaves the queue.
 
 A read waits for every write of its group that was accepted no later than the
