@@ -1,7 +1,12 @@
 # laypnr's own commands and options, behind the names that the stage scripts call
 
-# The tree builder spends skew on timing unless -max_skew bounds it.
+# The tree builder spends skew on timing unless -max_skew bounds it. A level
+# that sets CTS_CLONE_GATES lets it copy clock gates too, each copy nearer
+# its share of the flops.
 proc build_clock_tree {args} {
+  if {[info exists ::env(CTS_CLONE_GATES)] && $::env(CTS_CLONE_GATES)} {
+    lappend args -clone_clock_gates
+  }
   clock_tree_synthesis {*}$args -max_skew $::env(CTS_MAX_SKEW)
 }
 
