@@ -26,13 +26,9 @@ foreach inst [$block getInsts] {
 # The slices stay on the tree as sinks whose internal insertion delay their
 # views give, so that the builder matches their trunks and sets the top's
 # registers that much later than the slices' clock pins.
-# The merger's clock gates each drive a record or the setup register, up to
-# 1,024 flops, and so sit far up their branch. Copies of a gate, each
-# nearer its share of the flops, leave its enable more time.
 build_clock_tree \
   -root_buf $::env(CTS_ROOT_BUFFER) \
-  -buf_list $::env(CTS_BUFFERS) \
-  -clone_clock_gates
+  -buf_list $::env(CTS_BUFFERS)
 
 # the net at the top of a run of tree buffers
 proc tree_root {net} {
@@ -71,6 +67,83 @@ foreach pin $ram_clocks {
   puts [format "[[$pin getInst] getName] clocked from %s, %.1f um away" [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+# Gates that su_ready enables, moved to the leaves. su_ready comes late from
+# its port and decides the enables of the setup output register's sixteen
+# 64-flop gates and of a few smaller ones. The builder set these gates four
+# or five buffer levels above their flops, 135 to 165 ps ahead of them, and
+# their enables missed by up to 47 ps. Every leaf buffer below such a gate
+# becomes a copy of the gate, and the gate itself becomes a buffer, so that
+# the tree keeps its shape and its delays while the gating happens next to
+# the flops.
+set leaf_gate [[ord::get_db] findMaster $::env(LATE_GATE_CELL)]
+set trunk_buffer [[ord::get_db] findMaster $::env(LATE_GATE_TRUNK)]
+set gates {}
+foreach pin [get_fanout -from [get_ports $::env(LATE_GATE_INPUTS)] -endpoints_only -flat] {
+  if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} continue
+  if {[[$iterm getMTerm] getName] eq "ENA"} {
+    lappend gates [$iterm getInst]
+  }
+}
+
+# leaf buffers below a gate: tree buffers that drive a register
+proc leaf_buffers {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$buffer getMaster] getName] ni $::env(CTS_BUFFERS)} continue
+    set output [[$buffer findITerm Y] getNet]
+    if {[drives_register $output]} {
+      lappend leaves $buffer
+    } else {
+      lappend leaves {*}[leaf_buffers $output]
+    }
+  }
+  return $leaves
+}
+proc drives_register {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni $::env(CTS_BUFFERS)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set moved 0
+set copies 0
+foreach gate [lsort -unique $gates] {
+  set gated [[$gate findITerm GCLK] getNet]
+  if {[drives_register $gated]} continue
+  set leaves [leaf_buffers $gated]
+  set enable [[$gate findITerm ENA] getNet]
+  set test_enable [[$gate findITerm SE] getNet]
+  foreach leaf $leaves {
+    set input [[$leaf findITerm A] getNet]
+    set output [[$leaf findITerm Y] getNet]
+    set place [$leaf getLocation]
+    set copy [odb::dbInst_create $block $leaf_gate "[$leaf getName]_gate"]
+    odb::dbInst_destroy $leaf
+    [$copy findITerm CLK] connect $input
+    [$copy findITerm GCLK] connect $output
+    [$copy findITerm ENA] connect $enable
+    [$copy findITerm SE] connect $test_enable
+    $copy setLocation {*}$place
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+  set input [[$gate findITerm CLK] getNet]
+  set output [[$gate findITerm GCLK] getNet]
+  set place [$gate getLocation]
+  set buffer [odb::dbInst_create $block $trunk_buffer "[$gate getName]_trunk"]
+  odb::dbInst_destroy $gate
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}$place
+  $buffer setPlacementStatus PLACED
+  incr moved
+}
+puts "gates enabled by $::env(LATE_GATE_INPUTS): $moved moved to $copies leaves"
 
 # Port budgets follow the tree: with the tree built, the SDC refers them to
 # the mean clock arrival at the registers.

@@ -58,11 +58,17 @@ export SCAN_END_EXCLUDE := *sync.stage1*
 export SM_PORT_BUFFER := BUFx4f_ASAP7_75t_SL
 
 # clock tree: as in the slice, trunks priced on M5 and a skew that stays
-# well below the sign-off's 30 ps for port registers
+# well below the sign-off's 30 ps for port registers; the builder may copy
+# the merger's gates, and the gates that the late inputs enable move to the
+# leaves (LATE_GATE_CELL), leaving a buffer (LATE_GATE_TRUNK) in their place
 export CTS_WIRE_LAYER := M5
 export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW := 25
+export CTS_CLONE_GATES := 1
+export LATE_GATE_INPUTS := su_ready
+export LATE_GATE_CELL := ICGx4_ASAP7_75t_L
+export LATE_GATE_TRUNK := BUFx8_ASAP7_75t_L
 export HOLD_MARGIN := 5
 export HOLD_BUFFER_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export HOLD_MAX_BUFFER_PERCENT := 40
