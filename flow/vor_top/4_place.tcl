@@ -5,15 +5,13 @@ set stage_input $::env(RESULTS_DIR)/3_pdn.odb
 source flow/scripts/load.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Room for routes counts too: the centre's merger is the busiest place of the
-# band, and this lowered its global route overflow a little.
-
-# The floorplan's regions steer this placement only. The placer keeps every
-# cell that is not a member out of a region's box, so the buffers of repair
-# and of the clock tree could not stand among the cells they drive: 1,300 of
-# them were packed into the 10 um gap between the pipelines of slices 1 and
-# 2. The netlist is therefore left as it is here, and the regions are
-# dropped before the first repair.
+# Room for routes counts too, because the merger is the busiest place of the
+# band. The floorplan's regions steer this placement only. The placer keeps
+# every cell that is not a member out of a region's box, so the buffers of
+# repair and of the clock tree could not stand among the cells they drive:
+# 1,300 of them were packed into the 10 um gap between the pipelines of
+# slices 1 and 2. The netlist is therefore left as it is here, and the
+# regions are dropped before the first repair.
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -keep_resize_below_overflow 0
 foreach region [[ord::get_db_block] getRegions] {
