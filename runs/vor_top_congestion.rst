@@ -118,7 +118,7 @@ given more work: the crowding is east to west, and M7 runs north to south.
 
 The router's own forecast for top-p16 was 3,059 violations in a first
 detailed route, most of them in the 10 um gap between the pipelines of
-slices 1 and 2, where the buffers had been packed. For top-p17 it expects
-a clean route, with 181 tracks over 115% of what detailed routing fills
-with ease. The first detailed routes of the top then ended with no
+slices 1 and 2, where the buffers had been packed. For top-p17 it named no
+count and expected the design to route, with 181 tracks over 115% of what
+detailed routing fills with ease. The first detailed routes of the top then ended with no
 violation (:doc:`vor_top_route`).
