@@ -82,7 +82,7 @@ var
   -- SM
   owner     : array [GroupId] of Owner;
 
--- helpers
+-- functions
 
 function set_of(g: GroupId): SetId;
 begin

@@ -66,7 +66,7 @@ var
   -- cycles that the head read has waited with its interlock clear
   clear_wait    : 0..3;
 
--- helpers
+-- functions
 
 function set_of(g: GroupId): SetId;
 begin
