@@ -29,6 +29,11 @@ lef = "build/vor_slice/abstract/vor_slice.lef"
 gds = "build/vor_slice/6_final.gds"
 lib = { slow = "build/vor_slice/abstract/vor_slice_slow.lib", fast = "build/vor_slice/abstract/vor_slice_fast.lib", typical = "build/vor_slice/abstract/vor_slice_typical.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "APB addresses are word aligned, so the two low address bits are ignored, and no writable register holds more than 16 bits (ERR_STATUS), while a write to a count clears it whatever its data"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
