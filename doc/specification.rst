@@ -335,3 +335,49 @@ Vt mix
 
 LVT cells are used without limit, and SLVT cells may be at most 32% of the
 cells of each level.
+
+Model checking
+--------------
+
+Two Murphi models were checked before the slice RTL was written, and
+``make model`` runs them again (about two minutes). ``model/murphi/FINDINGS.rst``
+gives their sizes, state counts and counterexamples in full.
+
+The lifecycle model follows groups through hand-out, writes, descriptors,
+reads, releases and the next hand-out, at two sets of one group with two lane
+pairs each and a request queue of four. It found one real hazard. When the
+distributor releases a group while its SM still owes a write, the group can be
+freed and handed out again, and the late write then lands in the new owner's
+slots with no error. The slice cannot tell that write from the new owner's, so
+the rule went into the interface specification: ``rel`` may be set only after
+every write that the SM will make to the group has been accepted. The model
+keeps the broken rule as a switch, and ``make model`` requires it to fail.
+
+The pipeline model runs the write stages, the write queue, the request queue,
+the set scheduler, the interlock and the reference counts edge by edge, with a
+request queue of two and a write age limit of two cycles in place of 16, to
+stay under five minutes. It checks write order, the interlock, the ready
+margin, counts, credits and the wait bounds, and each of these checks was seen
+to fail on a model with the rule broken (a queue one entry short, a ready
+margin of one, an interlock that skips the input register, no age rule).
+
+The models settled these rules, which the RTL follows:
+
+* A read counts in its group from the cycle after it appears on ``rq_*``, and
+  its count drops when its beat 1 is issued to the SRAM.
+* ``sm_wr_ready`` is loaded from the count of writes not yet in their SRAM, so
+  it falls two entries before the capacity.
+* The interlock also waits for writes accepted after the read's request, so a
+  read's progress depends on the SM writing each component once.
+* A group can be handed out again while writes of its old owner still wait in
+  the queue. They reach the SRAM ahead of the new owner's writes, in
+  acceptance order.
+* Within a set, the allocator offers the lowest-numbered free group.
+
+Two differences between the pipeline model and the RTL are known. The model's
+write stages never stall, so its queue holds all six accepted writes, while
+the RTL holds its three stages when its three-entry queue is full. Both keep
+six writes in flight, but the RTL's stall is checked only by the testbench and
+the slice's occupancy assertion. The model also drops a release when its
+request leaves the queue, where the RTL drops it on arrival, after counting
+that request's read; the model passes with either.
