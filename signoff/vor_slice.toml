@@ -57,3 +57,10 @@ output_ns = [0.0, 0.25]
 name = "st_*"
 modes = ["func"]
 output_ns = [0.0, 0.25]
+
+# The SRAM Liberty charges a macro only on the cycles its gated clock runs,
+# so each macro also gets the 3 mW that the specification assumes for an
+# accessed macro. That counts all 32 as accessed, which bounds the drop from
+# above; the top then takes this run's power for each slice.
+[power]
+macro_mw.fakeram_256x64 = 3.0
