@@ -85,10 +85,10 @@ define logged
 endef
 
 # level targets
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-groute slice-route slice-gds slice-picture slice-final-picture slice-abstract slice-check slice-check-selftest slice-clean
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-groute slice-route slice-gds slice-eco slice-picture slice-final-picture slice-abstract slice-check slice-check-selftest slice-clean
 .PHONY: top-synth
 
-slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-groute slice-route slice-gds slice-picture slice-final-picture slice-abstract slice-check slice-check-selftest:
+slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-groute slice-route slice-gds slice-eco slice-picture slice-final-picture slice-abstract slice-check slice-check-selftest:
 	@$(MAKE) --no-print-directory -f tools/tools.mk -f mk/flow.mk LEVEL=vor_slice do-$(@:slice-%=%)
 
 top-synth:
@@ -99,7 +99,7 @@ slice-clean:
 
 ifneq ($(LEVEL),)
 
-.PHONY: do-synth do-floorplan do-pdn do-place do-cts do-groute do-route do-gds do-picture do-final-picture do-abstract
+.PHONY: do-synth do-floorplan do-pdn do-place do-cts do-groute do-route do-gds do-eco do-picture do-final-picture do-abstract
 do-synth: $(SYNTH_NETLIST)
 do-floorplan: $(RESULTS_DIR)/2_floorplan.odb
 do-pdn: $(RESULTS_DIR)/3_pdn.odb
@@ -107,7 +107,8 @@ do-place: $(RESULTS_DIR)/4_place.odb
 do-cts: $(RESULTS_DIR)/5_cts.odb
 do-groute: $(RESULTS_DIR)/6_groute.odb
 do-route: $(RESULTS_DIR)/6_final.odb
-do-gds: $(RESULTS_DIR)/6_final.gds
+do-gds: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/7_eco.gds
+do-eco: $(RESULTS_DIR)/7_eco.gds
 do-picture: $(REPORTS_DIR)/4_place.png
 do-final-picture: $(REPORTS_DIR)/6_final.png
 
@@ -192,6 +193,24 @@ $(STAMPS)/gds: $(RESULTS_DIR)/6_final.def flow/scripts/gds_merge.py flow-force
 $(RESULTS_DIR)/6_final.gds: $(STAMPS)/gds
 	$(call logged,$(LAYOUT_PYTHON) flow/scripts/gds_merge.py $(RESULTS_DIR)/6_final.def $@,6_gds)
 
+# hold ECO on the routed database at every corner, with its own GDS
+ECO_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_HOLD_MARGIN HOLD_BUFFER_CELLS HOLD_MAX_BUFFER_PERCENT FILL_CELLS \
+                DONT_USE_CELLS LIB_FILES_FAST LIB_FILES_TYPICAL
+ECO_SCRIPTS := $(call stage_script,7_eco.tcl) flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl $(PNR_HOOKS)
+$(STAMPS)/eco: $(RESULTS_DIR)/6_final.odb $(SDC_FILE) $(SDC_INCLUDES) $(ECO_SCRIPTS) flow-force
+	$(call stamp,$(ECO_SETTINGS))
+
+$(RESULTS_DIR)/7_eco.odb $(RESULTS_DIR)/7_eco.def $(RESULTS_DIR)/7_eco.v &: $(STAMPS)/eco
+	$(call logged,$(PNR) $(call stage_script,7_eco.tcl),7_eco)
+	@grep -E "^(7_eco_before|cells added|nets routed|wiring faults)" $(LOG_DIR)/7_eco.log
+	@cat $(REPORTS_DIR)/7_eco.summary.txt
+
+$(STAMPS)/gds_eco: $(RESULTS_DIR)/7_eco.def flow/scripts/gds_merge.py flow-force
+	$(call stamp,GDS_FILES GDS_ALLOW_EMPTY KLAYOUT_TECH)
+
+$(RESULTS_DIR)/7_eco.gds: $(STAMPS)/gds_eco
+	$(call logged,$(LAYOUT_PYTHON) flow/scripts/gds_merge.py $(RESULTS_DIR)/7_eco.def $@,7_gds)
+
 # layout pictures, drawn by the open viewer from the DEF: the placement with
 # its estimated congestion, and the routed level with its signal layers
 PICTURE_LAYERS_4_place := M1 M4
@@ -225,7 +244,7 @@ $(ABSTRACT_DIR)/$(DESIGN_NAME)_%.lib: $(STAMPS)/abstract
 
 # layout checks of a stage's database, which CI holds every level to
 CHECK_STAGE ?= 6_final
-CHECK_ROUTED ?= $(if $(filter 6_final,$(CHECK_STAGE)),1,0)
+CHECK_ROUTED ?= $(if $(filter 6_final 7_eco,$(CHECK_STAGE)),1,0)
 .PHONY: do-check do-check-selftest
 do-check:
 	@mkdir -p $(LOG_DIR)

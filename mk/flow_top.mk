@@ -1,8 +1,8 @@
 # Layout targets of the top, on the shared rules of mk/flow.mk
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-groute top-route top-gds top-picture top-final-picture top-check top-clean
+.PHONY: top-floorplan top-pdn top-place top-cts top-groute top-route top-gds top-eco top-picture top-final-picture top-check top-clean
 
-top-floorplan top-pdn top-place top-cts top-groute top-route top-gds top-picture top-final-picture top-check:
+top-floorplan top-pdn top-place top-cts top-groute top-route top-gds top-eco top-picture top-final-picture top-check:
 	@$(MAKE) --no-print-directory -f tools/tools.mk -f mk/flow.mk -f mk/flow_top.mk LEVEL=vor_top do-$(@:top-%=%)
 
 top-clean:
@@ -20,8 +20,9 @@ $(STAMPS)/place: $(BLOCK_LIB_SLOW)
 
 CTS_SETTINGS += CTS_CLONE_GATES LATE_GATE_INPUTS LATE_GATE_CELL LATE_GATE_TRUNK
 $(STAMPS)/cts $(STAMPS)/groute $(STAMPS)/route: $(BLOCK_LIB_SLOW) $(BLOCK_LIB_FAST)
+$(STAMPS)/eco: $(BLOCK_LIB_SLOW) $(BLOCK_LIB_TYPICAL) $(BLOCK_LIB_FAST)
 
-$(STAMPS)/gds: $(SLICE_GDS)
+$(STAMPS)/gds $(STAMPS)/gds_eco: $(SLICE_GDS)
 
 $(STAMPS)/picture_4_place $(STAMPS)/picture_6_final: $(SLICE_LEF) $(FLOW_LEVEL_DIR)/config.mk
 endif

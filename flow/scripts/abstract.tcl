@@ -60,7 +60,7 @@ if {$tree_built} {
 }
 source $::env(SET_RC_TCL)
 
-if {[string match 6_* $stage]} {
+if {[string index $stage 0] >= 6} {
   extract_routed_parasitics
 } else {
   estimate_parasitics -placement

@@ -48,5 +48,9 @@ export HOLD_MARGIN := 5
 export HOLD_BUFFER_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export HOLD_MAX_BUFFER_PERCENT := 40
 
+# routed ECO: hold at every corner against sign-off's reference register,
+# with a margin over the 3.2 ps by which the flow still reads it better
+export ECO_HOLD_MARGIN := 5
+
 # abstract views are written from this stage's database
-export ABSTRACT_STAGE := 6_final
+export ABSTRACT_STAGE := 7_eco

@@ -16,7 +16,7 @@ export MAX_ROUTING_LAYER := M7
 # slices: the abstract views and the layout of the hardened slice
 SLICE_VIEWS := $(BUILD_ROOT)/vor_slice/abstract
 SLICE_LEF := $(SLICE_VIEWS)/vor_slice.lef
-SLICE_GDS := $(BUILD_ROOT)/vor_slice/6_final.gds
+SLICE_GDS := $(BUILD_ROOT)/vor_slice/7_eco.gds
 export BLOCK_LIB_SLOW := $(SLICE_VIEWS)/vor_slice_slow.lib
 export BLOCK_LIB_TYPICAL := $(SLICE_VIEWS)/vor_slice_typical.lib
 export BLOCK_LIB_FAST := $(SLICE_VIEWS)/vor_slice_fast.lib
@@ -72,6 +72,7 @@ export LATE_GATE_TRUNK := BUFx8_ASAP7_75t_L
 export HOLD_MARGIN := 5
 export HOLD_BUFFER_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export HOLD_MAX_BUFFER_PERCENT := 40
+export ECO_HOLD_MARGIN := 5
 
 # pictures: wide enough that single cells show
 export IMAGE_WIDTH := 4000

@@ -1,0 +1,186 @@
+# Hold ECO on the routed database, at every corner, and the final views again
+
+source $::env(PNR_HOOKS)
+source flow/scripts/stage_reports.tcl
+set stage_input $::env(RESULTS_DIR)/6_final.odb
+set stage_corners {slow typical fast}
+source flow/scripts/load.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set reports $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+
+# The extraction rules have one model, which every loaded corner takes.
+extract_routed_parasitics
+
+# Port budgets, one corner at a time. Sign-off times each corner in a
+# session of its own, so its reference register is the one nearest that
+# corner's mean arrival. The helper's at_mean_arrival, with all three
+# corners loaded, takes the register nearest the mean at all of them
+# together, which at FF stood 9.5 ps after sign-off's and hid its misses
+# on ft_in. The constraints are read again for each corner with the
+# helper's pick narrowed to that corner.
+proc nearest_register {clock corner} {
+  set pins [dict get [::clock_arrival::sinks $clock] $corner]
+  set mean [::clock_arrival::mean $pins]
+  set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
+  lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2
+}
+proc narrow_reference {command code result op} {
+  if {[string match */signoff/sdc.tcl [lindex $command end]]} {
+    proc ::at_mean_arrival {clock} {
+      if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return [list -clock $clock]
+      }
+      list -clock $clock -reference_pin [nearest_register $clock $::budget_corner]
+    }
+  }
+}
+proc read_constraints {corner} {
+  set ::budget_corner $corner
+  set ::clock_tree_built 1
+  trace add execution source leave narrow_reference
+  read_sdc $::env(SDC_FILE)
+  trace remove execution source leave narrow_reference
+  unset_case_analysis [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+}
+
+# Reports as at the other stages, with setup against the slow corner's
+# budgets and hold at each corner against its own.
+proc eco_reports {stage corners} {
+  set reports $::env(REPORTS_DIR)
+  set hold {}
+  foreach corner $corners {
+    read_constraints $corner
+    dict set hold $corner [list [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    report_checks -path_delay min -corner $corner -group_path_count 20 -format full_clock_expanded \
+      -digits 1 > $reports/$stage.hold_$corner.rpt
+  }
+  read_constraints slow
+  stage_reports $stage $corners
+  set channel [open $reports/$stage.summary.txt]
+  set lines [lsearch -all -inline -not [split [string trim [read $channel]] \n] {hold *}]
+  close $channel
+  dict for {corner figures} $hold {
+    lassign $figures worst total
+    lappend lines [format "hold wns %s %.1f ps" $corner $worst] [format "hold tns %s %.1f ps" $corner $total]
+    puts [format "$stage: hold wns %s %.1f ps, tns %.1f ps" $corner $worst $total]
+  }
+  set channel [open $reports/$stage.summary.txt w]
+  puts $channel [join $lines \n]
+  close $channel
+}
+eco_reports 7_eco_before $stage_corners
+
+# Hold repair, one corner's budgets at a time. A pass times the other
+# corners against the same register, which at the slow corner stood 4.6 ps
+# before the fast corner's at FF, so a pass runs only where its own corner
+# misses: the slow corner's pass after the others padded 511 ends at FF
+# that met sign-off's budget there.
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
+foreach corner {fast typical slow} {
+  read_constraints $corner
+  if {[worst_slack -min -corner $corner] < $::env(ECO_HOLD_MARGIN)} {
+    puts "hold repair against the $corner corner's budgets"
+    repair_hold_missed -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+  }
+}
+set_dont_use $::env(HOLD_BUFFER_CELLS)
+
+# new and resized cells, and the nets that they touch
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "cells added or resized: [llength $changed]"
+
+# Only new and resized cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# The wires of every net on a changed cell go, so that the router draws
+# them afresh from the new guides.
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+set touched {}
+foreach inst $changed {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && $net ni $touched} {
+      lappend touched $net
+    }
+  }
+}
+puts "nets routed again: [llength $touched]"
+destroy_wires $touched
+
+filler_placement $::env(FILL_CELLS)
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+global_route -end_incremental
+
+# DRT-1231 (a pin without an access point) can stop the router on nets
+# that the ECO never touched. Their wires go too, and the router runs once
+# more.
+set route_args [list \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+if {[catch {detailed_route {*}$route_args -output_drc $reports/7_eco.drc.rpt} message]} {
+  puts $message
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set stuck {}
+  foreach word [regexp -all -inline {[^\s,;:()]+} $message] {
+    set net [$block findNet $word]
+    if {$net eq "NULL" && [set pin [$block findITerm $word]] ne "NULL"} {
+      set net [$pin getNet]
+    }
+    if {$net ne "NULL" && $net ni $stuck} {
+      lappend stuck $net
+    }
+  }
+  puts "nets routed again after DRT-1231: [llength $stuck]"
+  destroy_wires $stuck
+  detailed_route {*}$route_args -output_drc $reports/7_eco.drc.rpt
+}
+set wiring_faults [count_wiring_faults]
+puts "wiring faults: $wiring_faults"
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $::env(RESULTS_DIR)/7_eco.odb
+write_def $::env(RESULTS_DIR)/7_eco.def
+write_verilog $::env(RESULTS_DIR)/7_eco.v
+
+extract_routed_parasitics
+eco_reports 7_eco $stage_corners
+check_antennas -report_file $reports/7_eco.antenna.rpt
