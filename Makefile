@@ -37,19 +37,19 @@ bench-top:
 ci-layout:
 	$(MAKE) --no-print-directory slice-route slice-gds slice-abstract
 	$(MAKE) --no-print-directory slice-check slice-check-selftest early-slice
-	python3 scripts/check_slack.py --level vor_slice --summary build/vor_slice/reports/6_final.summary.txt
-	$(MAKE) --no-print-directory equiv-slice SLICE_NETLIST=build/vor_slice/6_final.v
-	$(MAKE) --no-print-directory scan-slice scan-slice-selftest SLICE_NETLIST=build/vor_slice/6_final.v
+	python3 scripts/check_slack.py --level vor_slice --summary build/vor_slice/reports/7_eco.summary.txt
+	$(MAKE) --no-print-directory equiv-slice SLICE_NETLIST=build/vor_slice/7_eco.v
+	$(MAKE) --no-print-directory scan-slice scan-slice-selftest SLICE_NETLIST=build/vor_slice/7_eco.v
 	$(MAKE) --no-print-directory $(TOP_LAST)
 	$(MAKE) --no-print-directory top-check CHECK_STAGE=$(TOP_LAST_STAGE) early-top
 	python3 scripts/check_slack.py --level vor_top --summary build/vor_top/reports/$(TOP_LAST_STAGE).summary.txt
 	$(MAKE) --no-print-directory equiv-top TOP_NETLIST=build/vor_top/$(TOP_LAST_STAGE).v
-	$(MAKE) --no-print-directory scan-top SLICE_NETLIST=build/vor_slice/6_final.v TOP_NETLIST=build/vor_top/$(TOP_LAST_STAGE).v
+	$(MAKE) --no-print-directory scan-top SLICE_NETLIST=build/vor_slice/7_eco.v TOP_NETLIST=build/vor_top/$(TOP_LAST_STAGE).v
 	$(MAKE) --no-print-directory targets
 
 # the top's last stage that CI runs: detailed routing once the top routes
-TOP_LAST ?= top-route
-TOP_LAST_STAGE ?= 6_final
+TOP_LAST ?= top-eco
+TOP_LAST_STAGE ?= 7_eco
 
 # constraints and taps of each placed level
 early-slice:

@@ -3,8 +3,8 @@ design = "designs/vor_slice.json"
 
 [files]
 synth = "build/synth/vor_slice.v"
-def = "build/vor_slice/6_final.def"
-gds = "build/vor_slice/6_final.gds"
+def = "build/vor_slice/7_eco.def"
+gds = "build/vor_slice/7_eco.gds"
 
 [[mode]]
 name = "func"
