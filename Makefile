@@ -24,7 +24,7 @@ ci-checks: targets-selftest slack-selftest xcheck xcheck-selftest
 	python3 model/vor_model.py
 
 # testbench, mutants and coverage on the RTL, at both levels
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 bench: bench-slice bench-top
 
 bench-slice:
