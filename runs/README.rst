@@ -8,8 +8,10 @@ once routed. Hold is given at SS and FF, and a placement with ideal clocks
 has hold at SS only. Overflow is that of the last global route, and the DRC
 count is the router's. Cell area leaves out taps, fillers and macros, and
 utilization counts cells and macros over the core. Figures of the top rest
-on the slices' abstract views, so they are estimates. The records beside
-this file tell why a run was made and what it decided.
+on the slices' abstract views, so they are estimates. At the routed ECO
+stage, each corner's hold counts from the reference register that sign-off
+takes at that corner. The records beside this file tell why a run was made
+and what it decided.
 
 .. list-table::
    :header-rows: 1
@@ -421,3 +423,36 @@ this file tell why a run was made and what it decided.
      - 14,087
      - 75.3%
      - :doc:`vor_top_route`
+   * - slice-e1
+     - vor_slice
+     - routed ECO
+     - +54.4
+     - 0
+     - +7.7 / +4.4
+     - not run
+     - 0
+     - 6,749
+     - 65.3%
+     - :doc:`vor_eco_hold`
+   * - top-r7
+     - vor_top
+     - detailed route
+     - 0.0
+     - 0
+     - +10.2 / +5.2
+     - 0
+     - 0
+     - 13,514
+     - 75.1%
+     - :doc:`vor_eco_hold`
+   * - top-e1
+     - vor_top
+     - routed ECO
+     - +1.8
+     - 0
+     - +10.8 / +5.2
+     - not run
+     - 0
+     - 13,517
+     - 75.1%
+     - :doc:`vor_eco_hold`

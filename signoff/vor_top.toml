@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/vor_top.v"
-def = "build/vor_top/6_final.def"
-gds = "build/vor_top/6_final.gds"
+def = "build/vor_top/7_eco.def"
+gds = "build/vor_top/7_eco.gds"
 
 [[mode]]
 name = "func"
