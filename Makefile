@@ -35,17 +35,19 @@ bench-top:
 
 # the layout of both levels as far as it goes, with its checks
 ci-layout:
-	$(MAKE) --no-print-directory slice-route slice-gds slice-abstract
-	$(MAKE) --no-print-directory slice-check slice-check-selftest early-slice
+	$(MAKE) -j1 --no-print-directory slice-eco slice-gds slice-abstract
+	$(MAKE) -j1 --no-print-directory slice-check CHECK_STAGE=7_eco
+	$(MAKE) -j1 --no-print-directory slice-check-selftest early-slice
 	python3 scripts/check_slack.py --level vor_slice --summary build/vor_slice/reports/7_eco.summary.txt
-	$(MAKE) --no-print-directory equiv-slice SLICE_NETLIST=build/vor_slice/7_eco.v
-	$(MAKE) --no-print-directory scan-slice scan-slice-selftest SLICE_NETLIST=build/vor_slice/7_eco.v
-	$(MAKE) --no-print-directory $(TOP_LAST)
-	$(MAKE) --no-print-directory top-check CHECK_STAGE=$(TOP_LAST_STAGE) early-top
+	$(MAKE) -j1 --no-print-directory equiv-slice SLICE_NETLIST=build/vor_slice/7_eco.v
+	$(MAKE) -j1 --no-print-directory scan-slice scan-slice-selftest SLICE_NETLIST=build/vor_slice/7_eco.v
+	$(MAKE) -j1 --no-print-directory $(TOP_LAST)
+	$(MAKE) -j1 --no-print-directory top-check CHECK_STAGE=$(TOP_LAST_STAGE)
+	$(MAKE) -j1 --no-print-directory early-top
 	python3 scripts/check_slack.py --level vor_top --summary build/vor_top/reports/$(TOP_LAST_STAGE).summary.txt
-	$(MAKE) --no-print-directory equiv-top TOP_NETLIST=build/vor_top/$(TOP_LAST_STAGE).v
-	$(MAKE) --no-print-directory scan-top SLICE_NETLIST=build/vor_slice/7_eco.v TOP_NETLIST=build/vor_top/$(TOP_LAST_STAGE).v
-	$(MAKE) --no-print-directory targets
+	$(MAKE) -j1 --no-print-directory equiv-top TOP_NETLIST=build/vor_top/$(TOP_LAST_STAGE).v
+	$(MAKE) -j1 --no-print-directory scan-top SLICE_NETLIST=build/vor_slice/7_eco.v TOP_NETLIST=build/vor_top/$(TOP_LAST_STAGE).v
+	$(MAKE) -j1 --no-print-directory targets
 
 # the top's last stage that CI runs: detailed routing once the top routes
 TOP_LAST ?= top-eco
@@ -60,7 +62,7 @@ early-top:
 
 # every level from a clean checkout to GDS, then sign-off, slice first
 signoff:
-	$(MAKE) --no-print-directory slice-gds slice-abstract top-gds
+	$(MAKE) -j1 --no-print-directory slice-eco slice-abstract top-eco
 	$(SIGNOFF) run signoff/vor_slice.toml
 	$(SIGNOFF) run signoff/vor_top.toml
 	$(MAKE) --no-print-directory flat scan-slice scan-top xcheck targets
@@ -73,9 +75,9 @@ TARGET_LEFS := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t
 targets: targets-selftest
 	python3 scripts/check_targets.py --level vor_slice --stage floorplan --def build/vor_slice/2_floorplan.def --lef $(TARGET_LEFS) --max-layer M6
 	python3 scripts/check_targets.py --level vor_slice --stage place --def build/vor_slice/4_place.def --lef $(TARGET_LEFS) --max-layer M6
-	python3 scripts/check_targets.py --level vor_slice --stage route --def build/vor_slice/6_final.def --lef $(TARGET_LEFS) --max-layer M6
+	python3 scripts/check_targets.py --level vor_slice --stage route --def build/vor_slice/7_eco.def --lef $(TARGET_LEFS) --max-layer M6
 	python3 scripts/check_targets.py --level vor_top --stage place --def build/vor_top/4_place.def --lef $(TARGET_LEFS) build/vor_slice/abstract/vor_slice.lef --max-layer M7
-	test ! -e build/vor_top/6_final.def || python3 scripts/check_targets.py --level vor_top --stage route --def build/vor_top/6_final.def --lef $(TARGET_LEFS) build/vor_slice/abstract/vor_slice.lef --max-layer M7
+	python3 scripts/check_targets.py --level vor_top --stage route --def build/vor_top/7_eco.def --lef $(TARGET_LEFS) build/vor_slice/abstract/vor_slice.lef --max-layer M7
 
 # the target script must fail on a floorplan that breaks every target
 targets-selftest:
