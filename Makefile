@@ -65,7 +65,9 @@ signoff:
 	$(MAKE) -j1 --no-print-directory slice-eco slice-abstract top-eco
 	$(SIGNOFF) run signoff/vor_slice.toml
 	$(SIGNOFF) run signoff/vor_top.toml
-	$(MAKE) --no-print-directory flat scan-slice scan-top xcheck targets
+	$(MAKE) -j1 --no-print-directory flat FLAT_SLICE_STAGE=7_eco FLAT_TOP_STAGE=7_eco
+	$(MAKE) -j1 --no-print-directory scan-slice scan-top SLICE_NETLIST=build/vor_slice/7_eco.v TOP_NETLIST=build/vor_top/7_eco.v
+	$(MAKE) -j1 --no-print-directory xcheck targets
 
 # floorplan and scan targets of the placed levels
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
