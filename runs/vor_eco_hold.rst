@@ -67,7 +67,8 @@ Slice
 The ECO added 105 hold buffers and resized 3 cells. Routing 218 nets again
 left 88 violations after the first pass and none after the fourth, with no
 wiring faults or antenna violations. The ft_in[123] hold arc in the typical
-view fell from 190 to 161 ps.
+view fell from 190 to 161 ps. A later run of the slice's stages through
+make, from the clock tree on, gave the same 7_eco DEF.
 
 .. list-table:: Slice, before and after the ECO
    :header-rows: 1
@@ -107,9 +108,10 @@ Top
 ---
 
 The slice's new views move its ft_in hold arcs, so the top was placed,
-routed and repaired again on them. This run was made in a scratch folder,
-because the previous top was still under sign-off and its views and
-databases could not be overwritten. In the top, too, only the fast
+routed and repaired again on them. The run was made first in a scratch
+folder, while the previous top was still under sign-off, and once more in
+place, which gave the same 7_eco DEF byte for byte. In the top, too, only
+the fast
 corner's pass ran: it inserted 68 hold buffers and resized 155 cells, and
 433 nets were routed again, with one violation after the first pass and
 none at the end.
@@ -143,8 +145,8 @@ none at the end.
      -
      -
 
-The sign-off figures come from slack, electrical and clocks on that
-scratch layout, with the new slice views.
+The sign-off figures come from slack, electrical and clocks on the
+scratch copy of this layout, with the new slice views.
 
 Open
 ----
@@ -160,11 +162,6 @@ Open
   paths, and with the shift SDC our timer found no path from scan_in[0] at
   all. The first flop of that chain is clocked 84 ps after the reference
   register. The flow has to time these ports before a repair can reach them.
-* The slice's stamps of the clock tree, global and detailed route and
-  abstract views still hold the checksum of the hook file before
-  CTS_CLONE_GATES was added, which the slice does not set. The next make
-  of any slice target runs those stages again. The ECO and its reruns gave
-  the same DEF byte for byte.
 * The top's [[macro]] entry still names the slice's 6_final.gds. Only
   [files] was changed, so sign-off's view of the slice layout lacks the 105
   hold buffers.
