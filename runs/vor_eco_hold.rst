@@ -162,6 +162,8 @@ Open
   paths, and with the shift SDC our timer found no path from scan_in[0] at
   all. The first flop of that chain is clocked 84 ps after the reference
   register. The flow has to time these ports before a repair can reach them.
+  The previous top had the same misses (-74.9 ps at SS on the same path),
+  so the ECO did not cause them.
 * The top's [[macro]] entry still names the slice's 6_final.gds. Only
   [files] was changed, so sign-off's view of the slice layout lacks the 105
   hold buffers.
