@@ -344,6 +344,7 @@ module vor_tb;
   longint last_edges [$];
   int     beat_in_triangle = 0;
   int     latency_worst = 0;
+  int     beat_latency = 0;
   int     slice0_records = 0;
   bit     latency_check = 0;
   longint last_progress = 0;
@@ -585,6 +586,7 @@ module vor_tb;
 
     if (accept_edges.size() > 0) begin
       latency = int'(cycle - 1 - accept_edges[0]);
+      beat_latency = latency - beat_in_triangle;
       if (want.rec && latency - beat_in_triangle > latency_worst)
         latency_worst = latency - beat_in_triangle;
       if (latency_check && want.rec && latency > LATENCY_BOUND + beat_in_triangle)
@@ -1130,8 +1132,37 @@ module vor_tb;
     send(desc);
   endtask
 
+  // Every SM writes an unheld group in every cycle until ERR_COUNT0 reaches
+  // each target in turn, about target / 4 cycles in all, and the count is
+  // read at each.
+  task automatic count_unheld_writes(longint targets [$]);
+    int group [SLICES];
+    longint queued;
+    drain();
+    for (int s = 0; s < SLICES; s++)
+      group[s] = unheld_group(s);
+    foreach (targets[i]) begin
+      forever begin
+        queued = 0;
+        for (int s = 0; s < SLICES; s++)
+          queued += wr_queue[s].size();
+        if (longint'(model.err_count[ERR_WRITE_UNHELD]) + queued >= targets[i])
+          break;
+        for (int s = 0; s < SLICES; s++)
+          if (wr_queue[s].size() < 2 && longint'(model.err_count[ERR_WRITE_UNHELD]) + queued < targets[i]) begin
+            push_write(s, SLOT_W'(group[s] * LANES), below(COMPONENTS), rand32(), rand_record(), -1);
+            queued++;
+          end
+        step();
+      end
+      drain();
+      check_register(ADDR_ERR_COUNT0, "ERR_COUNT0");
+    end
+  endtask
+
   task automatic test_errors();
     bit [DESC_W-1:0] desc;
+    cycle_limit = 40000;
     su_mode = SU_RANDOM;
     su_percent = 80;
     wr_gap = 20;
@@ -1177,6 +1208,11 @@ module vor_tb;
     inject_unheld_write(2);
     paused = 0;
     wait_cycles(200);
+
+    // ERR_COUNT0 on both sides of the carry into its byte 1
+    count_unheld_writes('{65530, 65540});
+    paused = 0;
+    wait_cycles(400);
     random_stop = 1;
     drain();
     check_errors();
@@ -1408,6 +1444,60 @@ module vor_tb;
     latency_check = 0;
     $display("FIGURE descriptor_to_setup_cycles %0d", latency_worst);
     check_counts();
+
+    // reads beside writes of their set
+    for (int s = 0; s < SLICES; s++)
+      read_beside_writes(tag[s]);
+    check_counts();
+  endtask
+
+  // A read's beat pair goes first on its set, and only a write that has
+  // waited 16 cycles may hold it back. So a single read must come as early
+  // while its SM writes another group of the same set in every cycle as it
+  // does with no writes.
+  task automatic read_beside_writes(int tag);
+    int s;
+    int other;
+    int quiet;
+    int lane;
+    s = groups[tag].slice;
+    other = -1;
+    while (other < 0) begin
+      take_groups(s, 1);
+      if (groups[taken[s][$]].base[8] == groups[tag].base[8])
+        other = taken[s][$];
+    end
+
+    quiet = 0;
+    for (int i = 0; i < 4; i++) begin
+      send(make_desc(ref_of(tag, i), ref_of(tag, i), ref_of(tag, i), 0));
+      drain();
+      if (beat_latency > quiet)
+        quiet = beat_latency;
+    end
+
+    lane = 4;
+    for (int i = 0; i < 16; i++) begin
+      repeat (8 + below(4)) begin
+        if (wr_queue[s].size() < 3)
+          push_write(s, groups[other].base, below(COMPONENTS), '1, rand_record(), other);
+        step();
+      end
+      send(make_desc(ref_of(tag, lane), ref_of(tag, lane), ref_of(tag, lane), 0));
+      while (pd_queue.size() > 0 || model.expected.size() > 0) begin
+        if (wr_queue[s].size() < 3)
+          push_write(s, groups[other].base, below(COMPONENTS), '1, rand_record(), other);
+        step();
+      end
+      if (beat_latency > quiet)
+        fail($sformatf("slice %0d record 0x%03x came %0d edges after its descriptor beside writes of its set, %0d without",
+                       s, ref_of(tag, lane), beat_latency, quiet));
+      lane = (lane + 1) % LANES;
+    end
+    while (wr_queue[s].size() > 0)
+      step();
+    read_group(other);
+    drain();
   endtask
 
   task automatic test_overwrite();
@@ -1558,6 +1648,77 @@ module vor_tb;
     read_group(c);
     drain();
     check_counts();
+
+    // request queues full, with setup ready and then stalling
+    for (int stalled = 0; stalled < 2; stalled++)
+      for (int s = 0; s < SLICES; s++)
+        fill_request_queue(s, stalled, 6);
+    check_counts();
+  endtask
+
+  // The group's own records again, so that a read gives the same data
+  // whether or not it sees these writes.
+  function automatic void rewrite_group(int tag, int count);
+    for (int i = 0; i < count; i++)
+      push_write(groups[tag].slice, groups[tag].base, i % COMPONENTS, '1,
+                 model.component(groups[tag].slice, groups[tag].base, 5'(i % COMPONENTS)), -1);
+  endfunction
+
+  // Reads of a wait while SM s keeps writing a, so requests pile up in the
+  // slice's queue. (b, y, x) with rel after (b, x, y) keeps all three
+  // references, so its release goes as a request of its own, with a credit
+  // but no merger record, and the next reads find the queue full while a
+  // record is free. The release goes a cycle later in each round, to move its
+  // grant across the return of the credit of b.
+  task automatic fill_request_queue(int s, bit stalled, int rounds);
+    int a;
+    int b;
+    int lane;
+    longint accepted_before;
+    bit [REF_W-1:0] first;
+    bit [REF_W-1:0] x;
+    bit [REF_W-1:0] y;
+    a = -1;
+    lane = 0;
+    for (int round = 0; round < rounds; round++) begin
+      take_groups(s, a < 0 ? 2 : 1);
+      if (a < 0)
+        a = taken[s][taken[s].size() - 2];
+      b = taken[s][$];
+      for (int i = round == 0 ? 0 : 1; i < 2; i++)
+        fill_group(i == 0 ? a : b);
+      wait_written(b);
+      wait_cycles(8);
+
+      su_mode = stalled ? SU_RANDOM : SU_ALWAYS;
+      su_percent = 35;
+      rewrite_group(a, 80);
+      wait_cycles(6);
+      first = ref_of(b, below(LANES));
+      x = ref_of(a, lane);
+      y = ref_of(a, (lane + 1) % LANES);
+      accepted_before = descriptors_accepted;
+      send(make_desc(first, x, y, 0));
+      while (descriptors_accepted == accepted_before)
+        step();
+      wait_cycles(2 + round % 6);
+      send(make_desc(first, y, x, 1));
+      groups[b].released = 1;
+      lane = (lane + 2) % LANES;
+      for (int i = 0; i < 2; i++) begin
+        send(make_desc(ref_of(a, lane), ref_of(a, (lane + 1) % LANES), ref_of(a, (lane + 2) % LANES), 0));
+        lane = (lane + 3) % LANES;
+      end
+
+      while (wr_queue[s].size() > 0)
+        step();
+      if (round == rounds - 1) begin
+        send(make_desc(ref_of(a, 0), ref_of(a, 0), ref_of(a, 0), 1));
+        groups[a].released = 1;
+      end
+      drain();
+      su_mode = SU_ALWAYS;
+    end
   endtask
 
   task automatic finish_run();

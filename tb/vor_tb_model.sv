@@ -18,25 +18,45 @@ package vor_tb_model;
   localparam bit [11:0] ADDR_TRI_COUNT = 12'h020;
   localparam bit [11:0] ADDR_REC_COUNT = 12'h024;
 
-  // xorshift64, so that every simulator draws the same traffic for a seed
-  bit [63:0] rng_state = 64'h2545_F491_4F6C_DD1D;
+  // xorshift64, so that every simulator draws the same traffic for a seed.
+  // It stays in a class because Verilator copies a package function into
+  // every caller but builds a class method once, and the copied record loops
+  // made the bench several times slower to compile.
+  class random_source;
+    static bit [63:0] state = 64'h2545_F491_4F6C_DD1D;
 
-  // splitmix64 of the seed, so that neighbouring seeds start far apart
+    // splitmix64 of the seed, so that neighbouring seeds start far apart
+    static function void seed(int unsigned value);
+      bit [63:0] mixed;
+      mixed = 64'(value) + 64'h9E37_79B9_7F4A_7C15;
+      mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+      state = mixed ^ (mixed >> 31);
+      if (state == 0)
+        state = 64'h2545_F491_4F6C_DD1D;
+    endfunction
+
+    static function bit [31:0] next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[63:32];
+    endfunction
+
+    static function bit [RECORD_W-1:0] record();
+      bit [RECORD_W-1:0] value;
+      for (int i = 0; i < RECORD_W / 32; i++)
+        value[32*i +: 32] = next();
+      return value;
+    endfunction
+  endclass
+
   function automatic void rng_seed(int unsigned seed);
-    bit [63:0] mixed;
-    mixed = 64'(seed) + 64'h9E37_79B9_7F4A_7C15;
-    mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
-    mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
-    rng_state = mixed ^ (mixed >> 31);
-    if (rng_state == 0)
-      rng_state = 64'h2545_F491_4F6C_DD1D;
+    random_source::seed(seed);
   endfunction
 
   function automatic bit [31:0] rand32();
-    rng_state ^= rng_state << 13;
-    rng_state ^= rng_state >> 7;
-    rng_state ^= rng_state << 17;
-    return rng_state[63:32];
+    return random_source::next();
   endfunction
 
   function automatic int below(int limit);
@@ -48,10 +68,7 @@ package vor_tb_model;
   endfunction
 
   function automatic bit [RECORD_W-1:0] rand_record();
-    bit [RECORD_W-1:0] value;
-    for (int i = 0; i < RECORD_W / 32; i++)
-      value[32*i +: 32] = rand32();
-    return value;
+    return random_source::record();
   endfunction
 
   function automatic bit [DESC_W-1:0] make_desc(bit [REF_W-1:0] ref0, bit [REF_W-1:0] ref1,
@@ -228,6 +245,14 @@ package vor_tb_model;
       previous = refs;
       previous_rel = rel;
       have_previous = 1;
+    endfunction
+
+    // component comp of the 32 slots of a group, as a write would carry it
+    function bit [RECORD_W-1:0] component(int slice_index, bit [SLOT_W-1:0] base, bit [4:0] comp);
+      bit [RECORD_W-1:0] lanes;
+      for (int lane = 0; lane < LANES; lane++)
+        lanes[32*lane +: 32] = store[slice_index][int'(base) + lane][comp];
+      return lanes;
     endfunction
 
     function void beat_taken(bit rec);
