@@ -164,6 +164,8 @@ Open
   register. The flow has to time these ports before a repair can reach them.
   The previous top had the same misses (-74.9 ps at SS on the same path),
   so the ECO did not cause them.
-* The top's [[macro]] entry still names the slice's 6_final.gds. Only
-  [files] was changed, so sign-off's view of the slice layout lacks the 105
-  hold buffers.
+* The top's [[macro]] entry for vor_slice still names the slice's
+  6_final.gds, while the top's GDS now holds the slice's 7_eco layout. LVS
+  at the top therefore fails on gds/cells (vor_slice is not drawn as in its
+  library) and traces no connections. The entry has to name
+  build/vor_slice/7_eco.gds.
