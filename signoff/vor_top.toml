@@ -26,7 +26,7 @@ model = ["tb/models/fakeram7_256x34.sv"]
 [[macro]]
 name = "vor_slice"
 lef = "build/vor_slice/abstract/vor_slice.lef"
-gds = "build/vor_slice/6_final.gds"
+gds = "build/vor_slice/7_eco.gds"
 lib = { slow = "build/vor_slice/abstract/vor_slice_slow.lib", fast = "build/vor_slice/abstract/vor_slice_fast.lib", typical = "build/vor_slice/abstract/vor_slice_typical.lib" }
 
 [[allow]]
