@@ -87,7 +87,8 @@ First review
      - Utilization is cell plus macro area over the core at floorplan, from
        the scan-inserted netlist, reported at floorplan, placement and route.
      - the floorplan and scan target script in CI
-     - open
+       (62.0% at the slice's floorplan, 65.4% routed)
+     - closed
 
 Second review
 -------------
@@ -115,7 +116,8 @@ Second review
      - the lifecycle model (the broken rule as a switch gives the
        counterexample), and the bench's lifecycle case of release, new
        hand-out and rewrite
-     - open
+       (both pass, and ``make model`` sees the counterexample)
+     - closed
    * - S2
      - Three merger records per slice and a strip dealt to the SMs in pairs
        (0, 0, 1, 1, 2, 2, 3, 3). Record 9 needs record 0's place, which is
