@@ -14,7 +14,7 @@ Cause
 Every port budget counts from a reference register that at_mean_arrival
 picks, the one nearest the mean clock arrival. Sign-off times one corner a
 session, so at FF it takes the register nearest the FF mean alone. Our
-routed stages load the slow and fast corners together, and the helper then
+routed stages load the slow and fast corners together, and the budget procedure then
 takes the register that is nearest the mean at both corners at once. For
 ft_in[123] at FF:
 

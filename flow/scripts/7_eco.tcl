@@ -14,11 +14,11 @@ extract_routed_parasitics
 
 # Port budgets, one corner at a time. Sign-off times each corner in a
 # session of its own, so its reference register is the one nearest that
-# corner's mean arrival. The helper's at_mean_arrival, with all three
+# corner's mean arrival. The budget procedure at_mean_arrival, with all three
 # corners loaded, takes the register nearest the mean at all of them
 # together, which at FF stood 9.5 ps after sign-off's and hid its misses
 # on ft_in. The constraints are read again for each corner with the
-# helper's pick narrowed to that corner.
+# budget procedure's pick narrowed to that corner.
 proc nearest_register {clock corner} {
   set pins [dict get [::clock_arrival::sinks $clock] $corner]
   set mean [::clock_arrival::mean $pins]
