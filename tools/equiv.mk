@@ -32,6 +32,14 @@ equiv-top: $(TOP_NETLIST)
 	@$(MAKE) --no-print-directory -f mk/flow.mk -f tools/tools.mk -f tools/equiv.mk \
 	  LEVEL=vor_top EQUIV_NETLIST=$(TOP_NETLIST) do-equiv
 
+# The top's netlist after the clock tree, against its placed netlist:
+# equiv-top-layout TOP_PLACED=build/vor_top/4_place.v TOP_NETLIST=build/vor_top/7_eco.v
+.PHONY: equiv-top-layout
+equiv-top-layout: $(TOP_PLACED) $(TOP_NETLIST)
+	@test -n "$(TOP_PLACED)" -a -n "$(TOP_NETLIST)" || { echo "equiv-top-layout: set TOP_PLACED and TOP_NETLIST"; exit 1; }
+	@$(MAKE) --no-print-directory -f mk/flow.mk -f tools/tools.mk -f tools/equiv.mk \
+	  LEVEL=vor_top EQUIV_PLACED=$(TOP_PLACED) EQUIV_NETLIST=$(TOP_NETLIST) do-equiv-layout
+
 ifneq ($(LEVEL),)
 
 # The checker refuses paths through a symbolic link and inputs in its
@@ -58,5 +66,31 @@ do-equiv:
 	  eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -h "Verdict" $(EQUIV_RUN)/eqcheck.out || tail -5 $(EQUIV_RUN)/eqcheck.out; \
 	  cat $(EQUIV_RUN)/time.txt; echo "$(LEVEL): equivalence exit $$status"; exit $$status
+
+# The placed netlist stands in for the RTL, and the boxes come from the
+# reference as in do-equiv. Scan ports stay on both netlists.
+EQUIV_LAYOUT_RUN = $(EQUIV_RUN).layout
+
+.PHONY: do-equiv-layout
+do-equiv-layout:
+	@echo "$(LEVEL): equivalence of $(EQUIV_NETLIST) with $(EQUIV_PLACED)"
+	@rm -rf $(EQUIV_LAYOUT_RUN) && mkdir -p $(EQUIV_LAYOUT_RUN)/in
+
+	@gatesyn ref --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
+	  $(foreach box,$(SYNTH_BLACKBOXES),--blackbox $(box)) \
+	  --findings $(EQUIV_LAYOUT_RUN)/ref.findings -o $(EQUIV_LAYOUT_RUN)/ref.v $(VERILOG_FILES) \
+	  > $(EQUIV_LAYOUT_RUN)/ref.log 2>&1 || { tail -20 $(EQUIV_LAYOUT_RUN)/ref.log; exit 1; }
+	@cp $(EQUIV_LAYOUT_RUN)/ref.v.boxes $(EQUIV_LAYOUT_RUN)/in/ref.v.boxes
+
+	@python3 tools/equiv/netlist_copy.py $(EQUIV_PLACED) $(EQUIV_LAYOUT_RUN)/in/placed.v
+	@python3 tools/equiv/netlist_copy.py $(EQUIV_NETLIST) $(EQUIV_LAYOUT_RUN)/in/net.v
+	@{ cat tools/equiv/$(LEVEL).layout.yaml; \
+	   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(LIB_FILES))))]"; \
+	 } > $(EQUIV_LAYOUT_RUN)/job.yaml
+
+	@cd $(EQUIV_LAYOUT_RUN) && /usr/bin/time -f "equivalence: %e s, %M kB" -o time.txt \
+	  eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -h "Verdict" $(EQUIV_LAYOUT_RUN)/eqcheck.out || tail -5 $(EQUIV_LAYOUT_RUN)/eqcheck.out; \
+	  cat $(EQUIV_LAYOUT_RUN)/time.txt; echo "$(LEVEL): equivalence exit $$status"; exit $$status
 
 endif
