@@ -33,7 +33,10 @@ bench-slice:
 bench-top:
 	$(SIGNOFF) run signoff/vor_top.toml --only $(BENCH_CHECKS) -j 4 --out build/signoff/vor_top.bench
 
-# the layout of both levels as far as it goes, with its checks
+# the layout of both levels as far as it goes, with its checks. The top's
+# last netlist is proved equal to its placed netlist, and that one to the
+# RTL, since the search from the RTL does not pair the clock tree's copies
+# of the clock gates.
 ci-layout:
 	$(MAKE) -j1 --no-print-directory slice-eco slice-gds slice-abstract
 	$(MAKE) -j1 --no-print-directory slice-check CHECK_STAGE=7_eco
@@ -45,7 +48,8 @@ ci-layout:
 	$(MAKE) -j1 --no-print-directory top-check CHECK_STAGE=$(TOP_LAST_STAGE)
 	$(MAKE) -j1 --no-print-directory early-top
 	python3 scripts/check_slack.py --level vor_top --summary build/vor_top/reports/$(TOP_LAST_STAGE).summary.txt
-	$(MAKE) -j1 --no-print-directory equiv-top TOP_NETLIST=build/vor_top/$(TOP_LAST_STAGE).v || python3 scripts/pending_item.py equiv_top
+	$(MAKE) -j1 --no-print-directory equiv-top TOP_NETLIST=build/vor_top/4_place.v
+	$(MAKE) -j1 --no-print-directory equiv-top-layout TOP_PLACED=build/vor_top/4_place.v TOP_NETLIST=build/vor_top/$(TOP_LAST_STAGE).v
 	$(MAKE) -j1 --no-print-directory scan-top SLICE_NETLIST=build/vor_slice/7_eco.v TOP_NETLIST=build/vor_top/$(TOP_LAST_STAGE).v
 	$(MAKE) -j1 --no-print-directory targets
 

@@ -42,6 +42,8 @@ def main():
     figures["setup"] = float(setup[1])
     for corner, value in re.findall(r"^hold wns (\w+) (-?[\d.]+) ps", text, re.M):
         figures[f"hold/{corner}"] = float(value)
+    for corner, value in re.findall(r"^shift hold wns (\w+) (-?[\d.]+) ps", text, re.M):
+        figures[f"hold/shift/{corner}"] = float(value)
     plain_hold = re.search(r"^hold wns (-?[\d.]+) ps", text, re.M)
     if plain_hold:
         figures["hold"] = float(plain_hold[1])

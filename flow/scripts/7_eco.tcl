@@ -35,14 +35,34 @@ proc narrow_reference {command code result op} {
     }
   }
 }
-proc read_constraints {corner} {
+proc read_constraints {corner {mode func}} {
   set ::budget_corner $corner
   set ::clock_tree_built 1
   trace add execution source leave narrow_reference
-  read_sdc $::env(SDC_FILE)
+  if {$mode eq "shift"} {
+    # A read adds to the constraints read before, so the functional
+    # constraints' false paths on the scan ports are taken off again.
+    read_sdc $::env(ECO_SHIFT_SDC)
+    unset_path_exceptions -from [get_ports scan_in*]
+    unset_path_exceptions -to [get_ports scan_out*]
+  } else {
+    read_sdc $::env(SDC_FILE)
+  }
   trace remove execution source leave narrow_reference
+  # The timer passes no clock edge through a clock gate whose test enable
+  # is held at 1, which would leave the gated registers unclocked in shift
+  # mode and move the reference register away from sign-off's. With
+  # scan_en free, both inputs of every scan flop are timed in both modes.
   unset_case_analysis [get_ports scan_en]
   set_propagated_clock [all_clocks]
+}
+
+# A level whose scan ports stand outside the functional constraints names
+# its shift-mode constraints in ECO_SHIFT_SDC. The functional ones declare
+# scan_in a false path, so the paths from scan_in to the first flop of each
+# chain are timed in shift mode alone.
+proc shift_mode {} {
+  expr {[info exists ::env(ECO_SHIFT_SDC)] && $::env(ECO_SHIFT_SDC) ne ""}
 }
 
 # Reports as at the other stages, with setup against the slow corner's
@@ -56,6 +76,15 @@ proc eco_reports {stage corners} {
     report_checks -path_delay min -corner $corner -group_path_count 20 -format full_clock_expanded \
       -digits 1 > $reports/$stage.hold_$corner.rpt
   }
+  set shift_hold {}
+  if {[shift_mode]} {
+    foreach corner $corners {
+      read_constraints $corner shift
+      dict set shift_hold $corner [list [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+      report_checks -path_delay min -corner $corner -group_path_count 20 -format full_clock_expanded \
+        -digits 1 > $reports/$stage.shift_hold_$corner.rpt
+    }
+  }
   read_constraints slow
   stage_reports $stage $corners
   set channel [open $reports/$stage.summary.txt]
@@ -65,6 +94,11 @@ proc eco_reports {stage corners} {
     lassign $figures worst total
     lappend lines [format "hold wns %s %.1f ps" $corner $worst] [format "hold tns %s %.1f ps" $corner $total]
     puts [format "$stage: hold wns %s %.1f ps, tns %.1f ps" $corner $worst $total]
+  }
+  dict for {corner figures} $shift_hold {
+    lassign $figures worst total
+    lappend lines [format "shift hold wns %s %.1f ps" $corner $worst] [format "shift hold tns %s %.1f ps" $corner $total]
+    puts [format "$stage: shift hold wns %s %.1f ps, tns %.1f ps" $corner $worst $total]
   }
   set channel [open $reports/$stage.summary.txt w]
   puts $channel [join $lines \n]
@@ -90,6 +124,38 @@ foreach corner {fast typical slow} {
     puts "hold repair against the $corner corner's budgets"
     repair_hold_missed -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
   }
+}
+# Shift mode adds only the paths from scan_in, which the functional
+# constraints declare false; every other path was repaired above with
+# scan_en free. Each scan_in end below its margin at any corner gets the
+# largest hold buffer ahead of its pin, a round at a time. A hold repair of
+# all shift-mode ends at this margin padded 21,400 ends of the top with
+# 21,308 buffers and cost 16 ps of setup (run top-e2 of the run table).
+proc pad_scan_in_hold {margin cell} {
+  set added 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set pins {}
+    foreach corner {fast typical slow} {
+      read_constraints $corner shift
+      foreach path [find_timing_paths -from [get_ports scan_in*] -path_delay min -corner $corner \
+                      -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+        set pin [get_property $path endpoint]
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+    if {![dict size $pins]} {
+      break
+    }
+    dict for {name pin} $pins {
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name scan_hold
+      incr added
+    }
+  }
+  puts "hold buffers on scan_in paths: $added"
+  read_constraints slow
+}
+if {[shift_mode]} {
+  pad_scan_in_hold $::env(ECO_SHIFT_HOLD_MARGIN) [lindex $::env(HOLD_BUFFER_CELLS) end]
 }
 set_dont_use $::env(HOLD_BUFFER_CELLS)
 

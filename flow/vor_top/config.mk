@@ -73,6 +73,13 @@ export HOLD_MARGIN := 5
 export HOLD_BUFFER_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export HOLD_MAX_BUFFER_PERCENT := 40
 export ECO_HOLD_MARGIN := 5
+# The ECO repairs shift-mode hold too, where the functional constraints
+# leave the scan_in paths false; the slice's shift-mode hold passes without
+# it. Its margin is wider, because the flow read scan_in[0]'s hold 10.5 ps
+# better than sign-off did on the layout of run top-e1 (-68.9 against -79.4
+# ps at SS), and shift mode has 5 ns for setup.
+export ECO_SHIFT_SDC := constraints/vor_top.shift.sdc
+export ECO_SHIFT_HOLD_MARGIN := 20
 
 # pictures: wide enough that single cells show
 export IMAGE_WIDTH := 4000
