@@ -1752,8 +1752,16 @@ module vor_tb;
       first_transfer[i] = -1;
     end
 
-    // both resets for 150 clk cycles, which is 10 of pclk
-    repeat (150)
+    // both resets for 150 clk cycles, which is 10 of pclk. Until a reset
+    // has passed its synchronizer, the registers hold their power-up values
+    // and the design's internal resets may read high, so its assertions are
+    // switched on only after 120 edges of clk (8 of pclk), where each
+    // synchronizer needs four of its own clock.
+    $assertoff(0, dut);
+    repeat (120)
+      @(posedge clk);
+    $asserton(0, dut);
+    repeat (30)
       @(posedge clk);
     #(period_ns * 0.3 * 1ns);
     rst_n = 1'b1;
