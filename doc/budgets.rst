@@ -423,6 +423,127 @@ close in the slice alone while the top clocks the slices' registers up to
 padding in the slice, 9 ps on sm inputs, 4 ps on ft inputs and 34 ps on rb
 outputs.
 
+Flat result of the routed layouts
+---------------------------------
+
+``make flat FLAT_SLICE_STAGE=7_eco FLAT_TOP_STAGE=7_eco`` ran at commit
+1af578a on the routed ECO layouts of runs slice-e1 and top-e3, each
+extracted from its database (46,319 nets in the slice and 86,821 in the
+top). All 80 rows were present, and every driver with a load was annotated.
+The eight sessions took 34 s side by side, each flat one about 23 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - WNS (ps)
+     - TNS (ps)
+   * - SS setup, functional
+     - -1.0
+     - -29.6
+   * - SS setup, shift
+     - +85.8
+     - 0
+   * - FF hold, functional
+     - +5.1
+     - 0
+   * - FF hold, shift
+     - +5.1
+     - 0
+
+Worst slack through each port group (ps), at SS for setup in functional
+mode and at FF for hold, which reads the same in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Group
+     - u_slice0
+     - u_slice1
+     - u_slice2
+     - u_slice3
+   * - SS setup
+     - sm
+     - -1.0
+     - 19.1
+     - 40.6
+     - 10.9
+   * -
+     - ft
+     - -0.9
+     - 23.6
+     - 28.1
+     - 10.3
+   * -
+     - rq
+     - 225.6
+     - 197.1
+     - 187.6
+     - 220.3
+   * -
+     - rb
+     - 257.9
+     - 165.3
+     - 112.7
+     - 275.5
+   * -
+     - st
+     - 352.3
+     - 354.0
+     - 366.4
+     - 351.6
+   * - FF hold
+     - sm
+     - 16.7
+     - 13.1
+     - 10.2
+     - 21.7
+   * -
+     - ft
+     - 12.1
+     - 13.0
+     - 10.3
+     - 16.0
+   * -
+     - rq
+     - 29.3
+     - 25.2
+     - 42.2
+     - 33.1
+   * -
+     - rb
+     - 23.9
+     - 20.3
+     - 14.9
+     - 22.2
+   * -
+     - st
+     - 37.0
+     - 41.7
+     - 32.0
+     - 36.3
+
+The two misses are u_slice0's inputs::
+
+    -1.0  sm0_wr_data[587] -> u_slice0/u_write_path.g_input_word[9].word[11]$_DFF_P_/D
+    -0.9  so_in[110]       -> u_slice0/ft_out[110]$_DFF_P_/D
+
+The registers of u_slice0 are clocked at 546.0 ps (mean at SS), 10 ps
+before the top's own at 556.0 ps, and the top's part of the sm path holds
+two hold buffers (125 ps at SS) that its hold repair placed against the
+slice's fast view. At FF the same group keeps 16.7 ps of hold. The earlier
+shift-mode hold misses on the ``scan_in`` paths are gone, since the top's
+ECO now repairs them (run top-e3).
+
+The script derives a second set from this run by the rule above. It asks
+500 ps for sm inputs and 490 ps for ft inputs, where the slice alone has
+61.2 and 54.4 ps of slack under the first set, so those two groups again
+cannot close in the slice alone under one constraint set; the top's clock
+to u_slice0 and the hold padding on its inputs are where the time lies.
+**No second set is applied**: the constraints hold the first set, and the
+flat misses stay listed as open.
+
 Not covered
 -----------
 

@@ -340,8 +340,8 @@ Model checking
 --------------
 
 Two Murphi models were checked before the slice RTL was written, and
-``make model`` runs them again (about two minutes). ``model/murphi/FINDINGS.rst``
-gives their sizes, state counts and counterexamples in full.
+``make model`` runs them again (about two minutes). *Slot lifecycle and
+slice pipeline models* gives their sizes, state counts and counterexamples in full.
 
 The lifecycle model follows groups through hand-out, writes, descriptors,
 reads, releases and the next hand-out, at two sets of one group with two lane

@@ -456,3 +456,25 @@ and what it decided.
      - 13,517
      - 75.1%
      - :doc:`vor_eco_hold`
+   * - top-e2
+     - vor_top
+     - routed ECO
+     - -14.3
+     - -20.3
+     - +26.4 / +18.8
+     - not run
+     - not counted
+     - 14,846
+     - not counted
+     - :doc:`vor_top_shift_hold`
+   * - top-e3
+     - vor_top
+     - routed ECO
+     - +1.8
+     - 0
+     - +10.8 / +5.2
+     - not run
+     - 0
+     - 13,521
+     - 75.1%
+     - :doc:`vor_top_shift_hold`

@@ -133,7 +133,7 @@ hold figures are from ideal clocks.
 Reset stage and so_in
 ---------------------
 
-After the first clock tree (``vor_top_cts.rst``), ``u_slice3/rst_n`` missed
+After the first clock tree (*Top clock tree, first pass*), ``u_slice3/rst_n`` missed
 by 25 ps: the last stage of the core reset for slice 3 stood 168 um from
 its pin. Each slice's ``u_reset.slice_rst_n`` flop now joins that slice's
 pipeline region (top-p13). The same tree showed ``so_in`` failing into the
