@@ -544,11 +544,78 @@ to u_slice0 and the hold padding on its inputs are where the time lies.
 **No second set is applied**: the constraints hold the first set, and the
 flat misses stay listed as open.
 
+After the top's hold padding was taken back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run top-e4 took the top's hold buffers on paths within 10 ps of setup down
+to the fastest cell that keeps 10 ps of hold at every corner (runs record
+*Hold padding taken back at the top*). The same command, run on the working
+tree of commit fa8aef4 with that change, on the layouts of runs slice-e1 and
+top-e4, gave all 80 rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - WNS (ps)
+     - TNS (ps)
+   * - SS setup, functional
+     - -0.5
+     - -1.3
+   * - SS setup, shift
+     - +85.8
+     - 0
+   * - FF hold, functional
+     - +5.1
+     - 0
+   * - FF hold, shift
+     - +5.1
+     - 0
+
+Worst slack through each port group (ps), where it moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Group
+     - u_slice0
+     - u_slice1
+     - u_slice2
+     - u_slice3
+   * - SS setup
+     - sm
+     - -0.5
+     - 19.1
+     - 40.6
+     - 10.9
+   * -
+     - ft
+     - 0.2
+     - 23.6
+     - 28.1
+     - 10.3
+   * - FF hold
+     - sm
+     - 11.8
+     - 13.1
+     - 10.2
+     - 21.7
+
+The other groups read as in the table above. One miss is left::
+
+    -0.5  sm0_wr_valid -> u_slice0/u_write_path.g_input_word[4].u_gate.u_icg/ENA
+
+The top's part of that path holds two BUFx2 (37 ps at SS), where the
+recovery can take nothing more without breaking the 10 ps of hold. The
+first budget set still stands, and the miss stays listed (``flat_setup``).
+
 Not covered
 -----------
 
-- The top was not routed. Its wires, clock trunks included, are the
-  placement estimate, and the figures above will move once it is extracted.
+- The first flat result came from the placed top, whose wires, clock
+  trunks included, were the placement estimate. The routed results read
+  both levels' extracted wires.
 - Setup was timed at SS only and hold at FF only, one corner a session.
   Setup at FF, hold at SS and the typical corner were not run.
 - Coupling capacitance is timed as grounded, so crosstalk is not covered.

@@ -478,3 +478,14 @@ and what it decided.
      - 13,521
      - 75.1%
      - :doc:`vor_top_shift_hold`
+   * - top-e4
+     - vor_top
+     - routed ECO
+     - +1.8
+     - 0
+     - +10.8 / +5.2
+     - not run
+     - 0
+     - 13,507
+     - 75.1%
+     - :doc:`vor_top_hold_recovery`

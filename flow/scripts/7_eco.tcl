@@ -118,6 +118,75 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
+
+# Earlier stages pad hold with two corners loaded and with one reference
+# register for both, which can leave a hold buffer on a path that now
+# limits setup while its hold has tens of ps to spare at every corner. A
+# level that names ECO_RECOVER_SETUP_MARGIN takes each hold buffer on a
+# path below that setup slack at SS down to the fastest cell of
+# ECO_RECOVER_CELLS (a buffer, then the hold buffers from the fastest) that
+# keeps ECO_RECOVER_HOLD_MARGIN of hold through it. The fast corner chooses
+# first, and the other corners only take a cell back up, so no cell gets
+# slower than it was.
+proc hold_slack_through {pin corner} {
+  set paths [find_timing_paths -through $pin -path_delay min -corner $corner]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  get_property [lindex $paths 0] slack
+}
+proc recover_hold_padding {setup_margin hold_margin} {
+  set sizes $::env(ECO_RECOVER_CELLS)
+  read_constraints slow
+  set original {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $setup_margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set size [lsearch -exact $sizes [get_property $inst ref_name]]
+      if {$size > 0 && ![dict exists $original [get_full_name $inst]]} {
+        dict set original [get_full_name $inst] [list $inst $pin $size]
+      }
+    }
+  }
+  set chosen {}
+  foreach corner {fast typical slow} {
+    read_constraints $corner
+    dict for {name entry} $original {
+      lassign $entry inst pin size
+      set first [expr {$corner eq "fast" ? 0 : [dict get $chosen $name]}]
+      for {set try $first} {$try < $size} {incr try} {
+        replace_cell $inst [lindex $sizes $try]
+        if {[hold_slack_through $pin $corner] >= $hold_margin} {
+          break
+        }
+      }
+      if {$try == $size} {
+        replace_cell $inst [lindex $sizes $size]
+      }
+      dict set chosen $name $try
+    }
+  }
+  set smaller 0
+  dict for {name entry} $original {
+    if {[dict get $chosen $name] < [lindex $entry 2]} {
+      incr smaller
+    }
+  }
+  puts "hold buffers on paths below $setup_margin ps of setup: [dict size $original], made smaller: $smaller"
+}
+if {[info exists ::env(ECO_RECOVER_SETUP_MARGIN)] && $::env(ECO_RECOVER_SETUP_MARGIN) ne ""} {
+  read_constraints slow
+  puts [format "setup wns before recovery %.1f ps" [worst_slack -max -corner slow]]
+  recover_hold_padding $::env(ECO_RECOVER_SETUP_MARGIN) $::env(ECO_RECOVER_HOLD_MARGIN)
+  read_constraints slow
+  puts [format "setup wns after recovery %.1f ps" [worst_slack -max -corner slow]]
+}
+
 foreach corner {fast typical slow} {
   read_constraints $corner
   if {[worst_slack -min -corner $corner] < $::env(ECO_HOLD_MARGIN)} {

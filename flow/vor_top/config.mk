@@ -80,6 +80,12 @@ export ECO_HOLD_MARGIN := 5
 # ps at SS), and shift mode has 5 ns for setup.
 export ECO_SHIFT_SDC := constraints/vor_top.shift.sdc
 export ECO_SHIFT_HOLD_MARGIN := 20
+# Hold buffers that the two-corner stages left on paths within 10 ps of
+# setup at SS are taken down to the fastest cell that keeps 10 ps of hold
+# through them at every corner (run top-e4)
+export ECO_RECOVER_SETUP_MARGIN := 10
+export ECO_RECOVER_HOLD_MARGIN := 10
+export ECO_RECOVER_CELLS := BUFx2_ASAP7_75t_L $(HOLD_BUFFER_CELLS)
 
 # pictures: wide enough that single cells show
 export IMAGE_WIDTH := 4000
