@@ -46,6 +46,31 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous resets from outside the die, each through its own two-stage synchronizer"
 
+# The APB access crosses from pclk to clk by a four-phase handshake
+# (Caorle-VOR interface, section APB registers)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.access_request", "u_registers.access_ack"]
+reason = "four-phase handshake: the request level enters the core domain and the acknowledge level returns to pclk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.access_index", "u_apb.access_write", "u_apb.access_wdata"]
+reason = "captured in pclk when the request rises and held until the handshake has returned to zero; the core domain acts on them only while it sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.access_rdata"]
+reason = "the read value is loaded before the acknowledge rises and held while it is high; the APB side takes it only once it sees the synchronized acknowledge"
+
+# scan_in ports that feed the slices' chains straight through
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan chain inputs of the slices, read only by scan flops while scan_en is high; functional mode holds scan_en low, and shift mode times these paths against clk"
+
 # drivers and loads of every port, and the budget of ports that the specification leaves open
 [[timing.port]]
 name = "*"
