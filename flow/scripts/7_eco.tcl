@@ -111,211 +111,242 @@ eco_reports 7_eco_before $stage_corners
 # before the fast corner's at FF, so a pass runs only where its own corner
 # misses: the slow corner's pass after the others padded 511 ends at FF
 # that met sign-off's budget there.
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-unset_dont_use $::env(HOLD_BUFFER_CELLS)
+# A round repairs, routes the changed nets again and extracts. Where a
+# corner still misses hold once routed, because the extracted wires moved
+# the reference register nearest the mean arrival, another round follows,
+# up to three in all; the hold buffers taken back from setup paths are
+# chosen in the first round only.
+set eco_rounds 3
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  unset_dont_use $::env(HOLD_BUFFER_CELLS)
 
-# Earlier stages pad hold with two corners loaded and with one reference
-# register for both, which can leave a hold buffer on a path that now
-# limits setup while its hold has tens of ps to spare at every corner. A
-# level that names ECO_RECOVER_SETUP_MARGIN takes each hold buffer on a
-# path below that setup slack at SS down to the fastest cell of
-# ECO_RECOVER_CELLS (a buffer, then the hold buffers from the fastest) that
-# keeps ECO_RECOVER_HOLD_MARGIN of hold through it. The fast corner chooses
-# first, and the other corners only take a cell back up, so no cell gets
-# slower than it was.
-proc hold_slack_through {pin corner} {
-  set paths [find_timing_paths -through $pin -path_delay min -corner $corner]
-  if {![llength $paths]} {
-    return 1e9
-  }
-  get_property [lindex $paths 0] slack
-}
-proc recover_hold_padding {setup_margin hold_margin} {
-  set sizes $::env(ECO_RECOVER_CELLS)
-  read_constraints slow
-  set original {}
-  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
-                  -endpoint_path_count 1 -slack_max $setup_margin] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      set inst [get_cells -of_objects $pin]
-      set size [lsearch -exact $sizes [get_property $inst ref_name]]
-      if {$size > 0 && ![dict exists $original [get_full_name $inst]]} {
-        dict set original [get_full_name $inst] [list $inst $pin $size]
-      }
+  # Earlier stages pad hold with two corners loaded and with one reference
+  # register for both, which can leave a hold buffer on a path that now
+  # limits setup while its hold has tens of ps to spare at every corner. A
+  # level that names ECO_RECOVER_SETUP_MARGIN takes each hold buffer on a
+  # path below that setup slack at SS down to the fastest cell of
+  # ECO_RECOVER_CELLS (a buffer, then the hold buffers from the fastest) that
+  # keeps ECO_RECOVER_HOLD_MARGIN of hold through it. The fast corner chooses
+  # first, and the other corners only take a cell back up, so no cell gets
+  # slower than it was.
+  proc hold_slack_through {pin corner} {
+    set paths [find_timing_paths -through $pin -path_delay min -corner $corner]
+    if {![llength $paths]} {
+      return 1e9
     }
+    get_property [lindex $paths 0] slack
   }
-  set chosen {}
-  foreach corner {fast typical slow} {
-    read_constraints $corner
-    dict for {name entry} $original {
-      lassign $entry inst pin size
-      set first [expr {$corner eq "fast" ? 0 : [dict get $chosen $name]}]
-      for {set try $first} {$try < $size} {incr try} {
-        replace_cell $inst [lindex $sizes $try]
-        if {[hold_slack_through $pin $corner] >= $hold_margin} {
-          break
+  proc recover_hold_padding {setup_margin hold_margin} {
+    set sizes $::env(ECO_RECOVER_CELLS)
+    read_constraints slow
+    set original {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $setup_margin] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [get_cells -of_objects $pin]
+        set size [lsearch -exact $sizes [get_property $inst ref_name]]
+        if {$size > 0 && ![dict exists $original [get_full_name $inst]]} {
+          dict set original [get_full_name $inst] [list $inst $pin $size]
         }
       }
-      if {$try == $size} {
-        replace_cell $inst [lindex $sizes $size]
-      }
-      dict set chosen $name $try
     }
-  }
-  set smaller 0
-  dict for {name entry} $original {
-    if {[dict get $chosen $name] < [lindex $entry 2]} {
-      incr smaller
-    }
-  }
-  puts "hold buffers on paths below $setup_margin ps of setup: [dict size $original], made smaller: $smaller"
-}
-if {[info exists ::env(ECO_RECOVER_SETUP_MARGIN)] && $::env(ECO_RECOVER_SETUP_MARGIN) ne ""} {
-  read_constraints slow
-  puts [format "setup wns before recovery %.1f ps" [worst_slack -max -corner slow]]
-  recover_hold_padding $::env(ECO_RECOVER_SETUP_MARGIN) $::env(ECO_RECOVER_HOLD_MARGIN)
-  read_constraints slow
-  puts [format "setup wns after recovery %.1f ps" [worst_slack -max -corner slow]]
-}
-
-foreach corner {fast typical slow} {
-  read_constraints $corner
-  if {[worst_slack -min -corner $corner] < $::env(ECO_HOLD_MARGIN)} {
-    puts "hold repair against the $corner corner's budgets"
-    repair_hold_missed -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
-  }
-}
-# Shift mode adds only the paths from scan_in, which the functional
-# constraints declare false; every other path was repaired above with
-# scan_en free. Each scan_in end below its margin at any corner gets the
-# largest hold buffer ahead of its pin, a round at a time. A hold repair of
-# all shift-mode ends at this margin padded 21,400 ends of the top with
-# 21,308 buffers and cost 16 ps of setup (run top-e2 of the run table).
-proc pad_scan_in_hold {margin cell} {
-  set added 0
-  for {set round 1} {$round <= 6} {incr round} {
-    set pins {}
+    set chosen {}
     foreach corner {fast typical slow} {
-      read_constraints $corner shift
-      foreach path [find_timing_paths -from [get_ports scan_in*] -path_delay min -corner $corner \
-                      -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
-        set pin [get_property $path endpoint]
-        dict set pins [get_full_name $pin] $pin
+      read_constraints $corner
+      dict for {name entry} $original {
+        lassign $entry inst pin size
+        set first [expr {$corner eq "fast" ? 0 : [dict get $chosen $name]}]
+        for {set try $first} {$try < $size} {incr try} {
+          replace_cell $inst [lindex $sizes $try]
+          if {[hold_slack_through $pin $corner] >= $hold_margin} {
+            break
+          }
+        }
+        if {$try == $size} {
+          replace_cell $inst [lindex $sizes $size]
+        }
+        dict set chosen $name $try
       }
     }
-    if {![dict size $pins]} {
-      break
+    set smaller 0
+    dict for {name entry} $original {
+      if {[dict get $chosen $name] < [lindex $entry 2]} {
+        incr smaller
+      }
     }
-    dict for {name pin} $pins {
-      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name scan_hold
-      incr added
-    }
+    puts "hold buffers on paths below $setup_margin ps of setup: [dict size $original], made smaller: $smaller"
   }
-  puts "hold buffers on scan_in paths: $added"
-  read_constraints slow
-}
-if {[shift_mode]} {
-  pad_scan_in_hold $::env(ECO_SHIFT_HOLD_MARGIN) [lindex $::env(HOLD_BUFFER_CELLS) end]
-}
-set_dont_use $::env(HOLD_BUFFER_CELLS)
-
-# new and resized cells, and the nets that they touch
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
+  if {$round == 1 && [info exists ::env(ECO_RECOVER_SETUP_MARGIN)] && $::env(ECO_RECOVER_SETUP_MARGIN) ne ""} {
+    read_constraints slow
+    puts [format "setup wns before recovery %.1f ps" [worst_slack -max -corner slow]]
+    recover_hold_padding $::env(ECO_RECOVER_SETUP_MARGIN) $::env(ECO_RECOVER_HOLD_MARGIN)
+    read_constraints slow
+    puts [format "setup wns after recovery %.1f ps" [worst_slack -max -corner slow]]
   }
-}
-puts "cells added or resized: [llength $changed]"
 
-# Only new and resized cells move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# The wires of every net on a changed cell go, so that the router draws
-# them afresh from the new guides.
-proc destroy_wires {nets} {
-  foreach net $nets {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  foreach corner {fast typical slow} {
+    read_constraints $corner
+    if {[worst_slack -min -corner $corner] < $::env(ECO_HOLD_MARGIN)} {
+      puts "hold repair against the $corner corner's budgets"
+      repair_hold_missed -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
     }
   }
-}
-set touched {}
-foreach inst $changed {
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && $net ni $touched} {
-      lappend touched $net
+  # Shift mode adds only the paths from scan_in, which the functional
+  # constraints declare false; every other path was repaired above with
+  # scan_en free. Each scan_in end below its margin at any corner gets the
+  # largest hold buffer ahead of its pin, a round at a time. A hold repair of
+  # all shift-mode ends at this margin padded 21,400 ends of the top with
+  # 21,308 buffers and cost 16 ps of setup (run top-e2 of the run table).
+  proc pad_scan_in_hold {margin cell} {
+    set added 0
+    for {set round 1} {$round <= 6} {incr round} {
+      set pins {}
+      foreach corner {fast typical slow} {
+        read_constraints $corner shift
+        foreach path [find_timing_paths -from [get_ports scan_in*] -path_delay min -corner $corner \
+                        -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+          set pin [get_property $path endpoint]
+          dict set pins [get_full_name $pin] $pin
+        }
+      }
+      if {![dict size $pins]} {
+        break
+      }
+      dict for {name pin} $pins {
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name scan_hold
+        incr added
+      }
+    }
+    puts "hold buffers on scan_in paths: $added"
+    read_constraints slow
+  }
+  if {[shift_mode]} {
+    pad_scan_in_hold $::env(ECO_SHIFT_HOLD_MARGIN) [lindex $::env(HOLD_BUFFER_CELLS) end]
+  }
+  set_dont_use $::env(HOLD_BUFFER_CELLS)
+
+  # new and resized cells, and the nets that they touch
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
     }
   }
-}
-puts "nets routed again: [llength $touched]"
-destroy_wires $touched
+  puts "cells added or resized: [llength $changed]"
 
-filler_placement $::env(FILL_CELLS)
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement
-global_route -end_incremental
-
-# DRT-1231 (a pin without an access point) can stop the router on nets
-# that the ECO never touched. Their wires go too, and the router runs once
-# more.
-set route_args [list \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER)]
-if {[catch {detailed_route {*}$route_args -output_drc $reports/7_eco.drc.rpt} message]} {
-  puts $message
-  if {![string match *DRT-1231* $message]} {
-    error $message
+  # Only new and resized cells move in legalization.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  set stuck {}
-  foreach word [regexp -all -inline {[^\s,;:()]+} $message] {
-    set net [$block findNet $word]
-    if {$net eq "NULL" && [set pin [$block findITerm $word]] ne "NULL"} {
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # The wires of every net on a changed cell go, so that the router draws
+  # them afresh from the new guides.
+  proc destroy_wires {nets} {
+    foreach net $nets {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  set touched {}
+  foreach inst $changed {
+    foreach pin [$inst getITerms] {
       set net [$pin getNet]
-    }
-    if {$net ne "NULL" && $net ni $stuck} {
-      lappend stuck $net
+      if {$net ne "NULL" && $net ni $touched} {
+        lappend touched $net
+      }
     }
   }
-  puts "nets routed again after DRT-1231: [llength $stuck]"
-  destroy_wires $stuck
-  detailed_route {*}$route_args -output_drc $reports/7_eco.drc.rpt
+  puts "nets routed again: [llength $touched]"
+  destroy_wires $touched
+
+  filler_placement $::env(FILL_CELLS)
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  check_placement
+  global_route -end_incremental
+
+  # DRT-1231 (a pin without an access point) can stop the router on nets
+  # that the ECO never touched. Their wires go too, and the router runs once
+  # more.
+  set route_args [list \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+  if {[catch {detailed_route {*}$route_args -output_drc $reports/7_eco.drc.rpt} message]} {
+    puts $message
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set stuck {}
+    foreach word [regexp -all -inline {[^\s,;:()]+} $message] {
+      set net [$block findNet $word]
+      if {$net eq "NULL" && [set pin [$block findITerm $word]] ne "NULL"} {
+        set net [$pin getNet]
+      }
+      if {$net ne "NULL" && $net ni $stuck} {
+        lappend stuck $net
+      }
+    }
+    puts "nets routed again after DRT-1231: [llength $stuck]"
+    destroy_wires $stuck
+    detailed_route {*}$route_args -output_drc $reports/7_eco.drc.rpt
+  }
+  set wiring_faults [count_wiring_faults]
+  puts "wiring faults: $wiring_faults"
+
+  # The database and DEF are written before extraction, which drops the
+  # router's patches.
+  write_db $::env(RESULTS_DIR)/7_eco.odb
+  write_def $::env(RESULTS_DIR)/7_eco.def
+  write_verilog $::env(RESULTS_DIR)/7_eco.v
+
+  extract_routed_parasitics
+  eco_reports 7_eco $stage_corners
+
+  set missed {}
+  foreach corner $stage_corners {
+    read_constraints $corner
+    if {[worst_slack -min -corner $corner] < 0} {
+      lappend missed $corner
+    }
+    if {[shift_mode]} {
+      read_constraints $corner shift
+      if {[worst_slack -min -corner $corner] < 0} {
+        lappend missed "$corner shift"
+      }
+    }
+  }
+  read_constraints slow
+  if {![llength $missed]} {
+    break
+  }
+  if {$round == $eco_rounds} {
+    puts "hold still missed after $round rounds at: [join $missed {, }]"
+    break
+  }
+  puts "round [expr {$round + 1}]: hold missed once routed at: [join $missed {, }]"
 }
-set wiring_faults [count_wiring_faults]
-puts "wiring faults: $wiring_faults"
-
-# The database and DEF are written before extraction, which drops the
-# router's patches.
-write_db $::env(RESULTS_DIR)/7_eco.odb
-write_def $::env(RESULTS_DIR)/7_eco.def
-write_verilog $::env(RESULTS_DIR)/7_eco.v
-
-extract_routed_parasitics
-eco_reports 7_eco $stage_corners
 check_antennas -report_file $reports/7_eco.antenna.rpt
