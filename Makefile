@@ -13,7 +13,7 @@ include mk/flat.mk
 SIGNOFF := signoff
 LEVELS := vor_slice vor_top
 
-.PHONY: ci ci-checks ci-layout bench bench-slice bench-top early-slice early-top slack signoff
+.PHONY: ci ci-checks ci-layout bench bench-slice bench-top early-slice early-top slack signoff bump-sources bump-sources-selftest
 
 # What CI runs on every landing: the testbench at both levels beside the
 # layout of both levels, each checked as it is built.
@@ -46,6 +46,7 @@ ci-layout:
 	$(MAKE) -j1 --no-print-directory scan-slice scan-slice-selftest SLICE_NETLIST=build/vor_slice/7_eco.v
 	$(MAKE) -j1 --no-print-directory $(TOP_LAST)
 	$(MAKE) -j1 --no-print-directory top-check CHECK_STAGE=$(TOP_LAST_STAGE)
+	$(MAKE) -j1 --no-print-directory bump-sources bump-sources-selftest
 	$(MAKE) -j1 --no-print-directory early-top
 	python3 scripts/check_slack.py --level vor_top --summary build/vor_top/reports/$(TOP_LAST_STAGE).summary.txt
 	$(MAKE) -j1 --no-print-directory equiv-top TOP_NETLIST=build/vor_top/4_place.v
@@ -84,6 +85,20 @@ targets: targets-selftest
 	python3 scripts/check_targets.py --level vor_slice --stage route --def build/vor_slice/7_eco.def --lef $(TARGET_LEFS) --max-layer M6
 	python3 scripts/check_targets.py --level vor_top --stage place --def build/vor_top/4_place.def --lef $(TARGET_LEFS) build/vor_slice/abstract/vor_slice.lef --max-layer M7
 	python3 scripts/check_targets.py --level vor_top --stage route --def build/vor_top/7_eco.def --lef $(TARGET_LEFS) build/vor_slice/abstract/vor_slice.lef --max-layer M7
+
+# sign-off's feed points of the top are those that its grid stage wrote
+BUMPS := build/vor_top/reports/bumps.toml
+bump-sources:
+	python3 scripts/bump_sources.py --check --bumps $(BUMPS) --config signoff/vor_top.toml
+
+# and the comparison must fail on a configuration with one point moved
+bump-sources-selftest:
+	@sed '0,/\["M9", /s//["M9", 1/' signoff/vor_top.toml > build/bump_sources_bad.toml
+	@if python3 scripts/bump_sources.py --check --bumps $(BUMPS) --config build/bump_sources_bad.toml; then \
+	  echo "the feed point comparison passed a moved point"; exit 1; \
+	else \
+	  echo "feed point self-test: failed as it must"; \
+	fi
 
 # the target script must fail on a floorplan that breaks every target
 targets-selftest:

@@ -489,3 +489,25 @@ and what it decided.
      - 13,507
      - 75.1%
      - :doc:`vor_top_hold_recovery`
+   * - top-e5
+     - vor_top
+     - routed ECO
+     - +1.5
+     - 0
+     - +5.4 / +5.1
+     - 1 edge
+     - 0
+     - 13,961
+     - 75.2%
+     - :doc:`vor_top_power_grid`
+   * - top-e6
+     - vor_top
+     - routed ECO
+     - +9.2
+     - 0
+     - +8.0 / +5.1
+     - 1 edge
+     - 0
+     - 13,287
+     - 75.0%
+     - :doc:`vor_top_power_grid`

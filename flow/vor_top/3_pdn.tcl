@@ -38,8 +38,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch $::env(PDN_M7_PITCH) -offset 2.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch $::env(PDN_MESH_PITCH) -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch $::env(PDN_MESH_PITCH) -offset 2.0
+set mesh_width $::env(PDN_MESH_WIDTH)
+set mesh_spacing [expr {$::env(PDN_MESH_PITCH) / 2.0 - $mesh_width}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $::env(PDN_MESH_PITCH) -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $::env(PDN_MESH_PITCH) -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

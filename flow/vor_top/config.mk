@@ -40,10 +40,18 @@ export IO_PLACER_H := M4
 export IO_PLACER_V := M5
 
 # power grid: pitches of the VDD and VSS strap pairs, in um; bumps at the
-# array pitch with pads of BUMP_PAD um
+# array pitch with pads of BUMP_PAD um. Sign-off's worst drop lay at the
+# middle of the slices' M6 supply pins, which in slices 0 and 3 stood 5.3 um
+# from the nearest M7 strap of a net at a 10.8 um pitch; at 5.4 um a
+# strap of each net stands within 3 um of every slice's middle.
+# The M8 and M9 mesh straps are as wide as the kit allows below its 2 um
+# limit, with its 1 um spacing for wide straps. With M7 at 10.8 um and the
+# mesh at 1.6 um on 10 um, sign-off read 3.6% of drop at the slices' supply
+# pins (run top-e4), and with the wider mesh alone 2.7% (run top-e5).
 export PDN_STRAP_PITCH := 5.4
-export PDN_M7_PITCH := 10.8
-export PDN_MESH_PITCH := 10
+export PDN_M7_PITCH := 5.4
+export PDN_MESH_PITCH := 6
+export PDN_MESH_WIDTH := 1.92
 export BUMP_PITCH := 40
 export BUMP_PAD := 16
 
