@@ -610,6 +610,112 @@ The top's part of that path holds two BUFx2 (37 ps at SS), where the
 recovery can take nothing more without breaking the 10 ps of hold. The
 first budget set still stands, and the miss stays listed (``flat_setup``).
 
+On the layout of run top-e6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was placed and routed again for its power grid (runs record *The
+top's power grid against its drop share*). The same command on the layouts
+of runs slice-e1 and top-e6, on the working tree of commit 48c64f6 with
+that change, extracted 85,189 nets of the top and gave all 80 rows with no
+negative slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - WNS (ps)
+     - TNS (ps)
+   * - SS setup, functional
+     - +9.2
+     - 0
+   * - SS setup, shift
+     - +100.1
+     - 0
+   * - FF hold, functional
+     - +5.1
+     - 0
+   * - FF hold, shift
+     - +5.1
+     - 0
+
+.. list-table:: Worst slack through each port group (ps)
+   :header-rows: 1
+
+   * - Check
+     - Group
+     - u_slice0
+     - u_slice1
+     - u_slice2
+     - u_slice3
+   * - SS setup
+     - sm
+     - 22.2
+     - 36.6
+     - 29.7
+     - 12.7
+   * -
+     - ft
+     - 13.7
+     - 27.9
+     - 28.2
+     - 12.3
+   * -
+     - rq
+     - 223.4
+     - 204.2
+     - 170.9
+     - 235.0
+   * -
+     - rb
+     - 246.7
+     - 139.1
+     - 150.2
+     - 256.2
+   * -
+     - st
+     - 351.1
+     - 331.3
+     - 346.4
+     - 349.7
+   * - FF hold
+     - sm
+     - 16.7
+     - 9.4
+     - 11.8
+     - 13.5
+   * -
+     - ft
+     - 10.0
+     - 9.6
+     - 12.1
+     - 9.3
+   * -
+     - rq
+     - 24.7
+     - 40.9
+     - 44.4
+     - 42.9
+   * -
+     - rb
+     - 18.8
+     - 20.4
+     - 19.5
+     - 25.6
+   * -
+     - st
+     - 35.2
+     - 47.8
+     - 26.9
+     - 49.6
+
+The worst setup inside the slices is +12.3 ps (u_slice3's ft inputs), and
+the worst hold inside each of them +5.1 ps at FF, in both modes. The sm and
+ft groups, which missed under this first set on the earlier layouts, keep
+12.3 ps or more here. The first budget set stands, and the second set is
+not applied: flat timing has no miss left to list, but these figures rest
+on one placement of the top, and the earlier layouts show that another
+placement can move the sm and ft groups by 10 ps or more.
+
 Not covered
 -----------
 
