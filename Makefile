@@ -13,7 +13,7 @@ include mk/flat.mk
 SIGNOFF := signoff
 LEVELS := vor_slice vor_top
 
-.PHONY: ci ci-checks ci-layout bench bench-slice bench-top early-slice early-top slack signoff bump-sources bump-sources-selftest
+.PHONY: ci ci-checks ci-layout bench bench-slice bench-top early-slice early-top slack signoff bump-sources bump-sources-selftest images
 
 # What CI runs on every landing: the testbench at both levels beside the
 # layout of both levels, each checked as it is built.
@@ -73,6 +73,13 @@ signoff:
 	$(MAKE) -j1 --no-print-directory flat FLAT_SLICE_STAGE=7_eco FLAT_TOP_STAGE=7_eco
 	$(MAKE) -j1 --no-print-directory scan-slice scan-top SLICE_NETLIST=build/vor_slice/7_eco.v TOP_NETLIST=build/vor_top/7_eco.v
 	$(MAKE) -j1 --no-print-directory xcheck targets
+
+# the README's pictures of the routed levels, from the flow's own pictures,
+# scaled to 1200 pixels wide with ImageMagick
+images:
+	$(MAKE) -j1 --no-print-directory slice-final-picture top-final-picture
+	convert build/vor_slice/reports/6_final.png -resize 1200x doc/images/vor_slice.png
+	convert build/vor_top/reports/6_final.png -resize 1200x doc/images/vor_top.png
 
 # floorplan and scan targets of the placed levels
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef

@@ -54,7 +54,10 @@ First review
        its access, bumps as feed points across their pads, and the drop
        split as 0.6% for the slice and 2.4% for the top (but see S3).
      - the sign-off ir check at both levels on the workload's activity
-     - open
+       (both pass: 0.36% VDD and 0.40% VSS in the slice, 1.89% and 2.00% in
+       the top on the layout of run top-e6, whose M7 and M8/M9 grid the
+       top's first whole run at 3.6% led to)
+     - closed
    * - R4
      - A write of component 3 under a full mask followed by one under mask
        0x00000001 rewrites both halves of pair 0, so lane 1 silently takes
@@ -136,5 +139,8 @@ Second review
      - medium
      - The slice's IR run charges every accessed macro at least 3 mW, and the
        top's IR run applies each slice's total current at its supply pins.
-     - the sign-off ir check at both levels (not run yet)
-     - open
+     - the sign-off ir check at both levels (both pass: the slice's run
+       adds 3 mW to each of its 32 SRAMs, accessed or not, on top of their
+       Liberty power, and the top's run charges each slice the 168.5 mW of
+       the slice's own run)
+     - closed

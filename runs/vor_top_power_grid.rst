@@ -78,11 +78,15 @@ and the router with no violations. The ECO took one round.
    * - Sign-off drop VDD / VSS
      - 3.57% / 3.88%
      - 2.60% / 2.66%
-     - see *Sign-off runs*
+     - 1.89% / 2.00%
    * - Flow setup WNS at SS (ps)
      - +1.8
      - +1.5
      - +9.2
+   * - Sign-off setup WNS at SS / hold WNS at FF (ps)
+     - +6.5 / +3.9
+     - not run
+     - +13.3 / +2.5
    * - Flow hold WNS at SS / TT / FF (ps)
      - +10.8 / +6.7 / +5.2
      - +5.4 / +6.0 / +5.1 (+1.9 shift)
@@ -99,6 +103,12 @@ and the router with no violations. The ECO took one round.
      - 1
      - 2
      - 1
+
+The sign-off figures of top-e6 come from its whole sign-off run (ir) and
+from ``signoff run --only slack`` (36 of 36 items passed) on its layout at
+commit 90ede2c; its worst hold is +2.5 ps at FF into a descriptor SRAM's
+data input, and its worst setup +13.3 ps from ``su_ready``. Flat timing
+with the slices of run slice-e1 passed all 80 rows (*Slice port budgets*).
 
 Placement and everything after it changed with the grid, so the timing and
 cell figures of the three runs differ by more than the grid's own effect.

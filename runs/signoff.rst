@@ -1,0 +1,156 @@
+Sign-off runs
+=============
+
+Whole runs of the sign-off command (version 1.6d) on the routed ECO layouts,
+each with every check of its level in both modes (func and shift). The
+excerpts below are copied from the runs' console output; each run's full
+report stays in its build folder, which is not committed. The figures that
+a run records with ``--record`` stand in ``signoff.csv`` beside this file,
+which the command writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level and layout
+     - Tree
+     - Verdict
+     - Failed
+   * - slice whole run, 2026-12-21
+     - vor_slice, run slice-e1
+     - commit fa8aef4, with its record row taken off the open items
+     - SIGNOFF PASS
+     - none
+   * - first top run, 2026-12-21
+     - vor_top, run top-e4
+     - commit a6ec0ac, with its record and levels rows taken off the open
+       items
+     - none: stopped after 26 checks had reported, in the timing audit
+     - crossings, ir
+   * - second top run, 2026-12-21
+     - vor_top, run top-e6
+     - commit 90ede2c
+     - none yet: running when this was written
+     - none of the 24 checks that had reported
+
+Slice
+-----
+
+The slice's layout was that of run slice-e1, which the later commits leave
+as it was (CI rebuilds it to the same DEF). The run took 28 minutes at
+``-j 8``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  crossings    2 of 2 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+         note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  rtl          6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+         drop/VDD: 0.36043 % (at most 0.6), 2.52 mV
+         drop/VSS: 0.39671 % (at most 0.6), 2.78 mV
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 97 of the die's 483 windows; --seed draws others
+         note: 55471 markers lie in 12 rules that stock blocks break too, and are not judged
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          20 of 20 items passed
+   PASS  mutants      2 of 2 items passed
+         all: 29 of 30 caught; control: 17 of 20 caught
+   PASS  record       17 of 17 items passed
+   figures: synth_cells=26990 cell_area_um2=6748.8 power_mw=168.46 setup_slack_ns=0.059486 hold_slack_ns=0.002879
+   SIGNOFF PASS vor_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Not judged by this run: the drc deck ran on a sample of 97 windows of 483,
+and its 12 rules that stock blocks break too; LVS traced metal and vias to
+the cells' pins without extracting devices; the SRAMs have typical timing
+views only. The slice's surviving mutants are explained in *Testbench of
+the repacker*.
+
+First top run
+-------------
+
+It failed two checks and was stopped after 26 checks had reported (three of
+them not applicable) at 6,100 s, while its
+timing audit was still running, once the power grid of the next layout was
+in hand. It gave no verdict and recorded no figures.
+
+.. code-block:: text
+
+   FAIL  crossings    2 of 3 items passed
+         fail unlisted/func: 1543 crossings with no [[crossing]] entry: scan_in[95] (asynchronous) to
+         u_slice3.scan_in[15] (clk), u_apb.access_index[3] (pclk) to u_registers.u_tri_count.upper[3].value[7]
+         (clk), u_apb.access_request (pclk) to u_registers.u_request_sync.stage1 (clk) and 4 more.
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 3.5733 % (at most 2.4), 25 mV at u_slice0 (106.947, 193.394)
+         fail drop/VSS: 3.8786 % (at most 2.4), 27.2 mV at u_slice3 (765.765, 193.01)
+   PASS  drc          3 of 3 items passed
+
+lock, size, structure, design, placement, equiv, grid, parasitics,
+electrical, slack (36 of 36), corners, rtl, macros, bench, coverage,
+gatesim, power, lvs, routing, mutants and drc passed. The crossings were
+listed in the top's configuration (an own crossings run then passed 7 of 7
+items), and the drop led to the power grid of runs top-e5 and top-e6
+(*The top's power grid against its drop share*). exceptions, clocks,
+constrained, sdc, levels and record did not run to their end.
+
+Second top run
+--------------
+
+Started with ``--record`` on the layout of run top-e6. When this was
+written, 24 checks had reported, three of them not applicable, and none
+had failed; mutants, drc, exceptions, clocks, constrained, sdc, levels,
+goals, faults and record were still running or waiting.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  crossings    7 of 7 items passed
+         note: listed with a reason, and not verified: other/scan_in
+   PASS  grid         7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  slack        36 of 36 items passed
+         note: timed by the project's Liberty views as given, not flat: vor_slice
+   PASS  power        4 of 4 items passed
+         note: each vor_slice counts with the 168.5 mW of its own run
+   PASS  lvs          7 of 7 items passed
+         note: traced to their pins, and not checked inside: vor_slice
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+
+The drop solver's logs of the ir check give 13.2 mV (1.89%) on VDD and
+14.0 mV (2.00%) on VSS against a share of 2.4%, at 728 mW in all. The
+worst slack of a separate ``signoff run --only slack`` on the same
+layout (36 of 36 items passed): setup +13.3 ps at SS (``su_ready`` to the
+merger), hold +2.5 ps at FF (a descriptor SRAM's data input), output hold
++35.3 ps at FF, in both modes.
