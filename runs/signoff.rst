@@ -30,8 +30,9 @@ which the command writes.
    * - second top run, 2026-12-21
      - vor_top, run top-e6
      - commit 90ede2c
-     - none yet: running when this was written
-     - none of the 24 checks that had reported
+     - none: stopped with the session that started it, in drc and the
+       timing audit
+     - none of the 25 checks that had reported
 
 Slice
 -----
@@ -115,10 +116,18 @@ constrained, sdc, levels and record did not run to their end.
 Second top run
 --------------
 
-Started with ``--record`` on the layout of run top-e6. When this was
-written, 24 checks had reported, three of them not applicable, and none
-had failed; mutants, drc, exceptions, clocks, constrained, sdc, levels,
-goals, faults and record were still running or waiting.
+Started with ``--record`` at ``-j 8`` on the layout of run top-e6 at 16:44,
+beside CI and layout runs for much of its time. By
+18:47, 25 checks had reported, three of them not applicable, and none had
+failed. drc had judged about 330 of its 564 windows. The timing audit
+behind exceptions, clocks, constrained and sdc had gone once through the
+top's 6,667 ports in each mode and was going through them a second time
+(about 250 and 520 ports done, some 60 a minute), which puts its end near
+20:40; levels, goals, faults and record were waiting. The run ends when
+this session stops, before that, so it gave no verdict and recorded no
+figures, and the top's rows of ``signoff.csv`` are still missing. The next
+whole run of the top wants four hours or more, started first and with
+nothing heavy beside it.
 
 .. code-block:: text
 
@@ -147,10 +156,15 @@ goals, faults and record were still running or waiting.
          note: traced to their pins, and not checked inside: vor_slice
    PASS  ir           2 of 2 items passed
    PASS  routing      6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+         note: survivor 100 (control): rtl/vor_top_desc_queue.sv:183: u_registers.kind[0].u_count.rst_n stuck at 1 ...
+         note: survivor 105 (control): rtl/vor_slice_write_queue.sv:96: u_slice1.u_write_queue.g_entry[0].age[2] inverted ...
 
 The drop solver's logs of the ir check give 13.2 mV (1.89%) on VDD and
 14.0 mV (2.00%) on VSS against a share of 2.4%, at 728 mW in all. The
 worst slack of a separate ``signoff run --only slack`` on the same
 layout (36 of 36 items passed): setup +13.3 ps at SS (``su_ready`` to the
 merger), hold +2.5 ps at FF (a descriptor SRAM's data input), output hold
-+35.3 ps at FF, in both modes.
++35.3 ps at FF, in both modes. The two surviving mutants are those that
+*Testbench of the repacker* explains (reset of the accepted flag, age of a
+waiting write).
