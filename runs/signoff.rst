@@ -33,6 +33,12 @@ which the command writes.
      - none: stopped with the session that started it, in drc and the
        timing audit
      - none of the 25 checks that had reported
+   * - third top run, 2026-12-21
+     - vor_top, run top-e6
+     - commit 1cc7d76
+     - SIGNOFF FAIL (28 passed)
+     - clocks (one port register 0.8 ps over its skew limit at SS), and
+       record (the open item that stood for this run)
 
 Slice
 -----
@@ -168,3 +174,81 @@ merger), hold +2.5 ps at FF (a descriptor SRAM's data input), output hold
 +35.3 ps at FF, in both modes. The two surviving mutants are those that
 *Testbench of the repacker* explains (reset of the accepted flag, age of a
 waiting write).
+
+Third top run
+-------------
+
+Started with ``--record`` at ``-j 14`` on the layout of run top-e6 at
+19:59, with nothing else running beside it, and ended at 23:26 (3 h 27 min;
+the timing audit behind exceptions, clocks, constrained and sdc took
+11,200 s of it, two passes over the top's 6,667 ports in each mode on one
+core each). Verdict: SIGNOFF FAIL, with 28 checks passed, two failed and
+four not applicable. It wrote the top's figures to ``signoff.csv``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+         all: 100 % (at least 85), 30 of 30 caught; control: 90 % (at least 70), 18 of 20 caught
+   PASS  power        4 of 4 items passed
+         note: each vor_slice counts with the 168.5 mW of its own run
+   PASS  lvs          7 of 7 items passed
+         note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+         note: traced to their pins, and not checked inside: vor_slice
+   PASS  ir           2 of 2 items passed
+         drop/VDD: 1.8917 % (at most 2.4), 13.2 mV at u_slice1 (326.547, 193.394)
+         drop/VSS: 2.0031 % (at most 2.4), 14 mV at u_slice1 (326.547, 193.01)
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 564 of the die's 2816 windows; --seed draws others
+         note: 919003 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  exceptions   3 of 3 items passed
+   FAIL  clocks       15 of 16 items passed
+         fail port_skew/func/SS/clk: 0.034113 ns (at most 0.033335), u_merger.su_rec$_DFF_P_/CLK at 0.5846, mean 0.5505; 1 of 1670 port registers over
+         port_skew/func/TT/clk: 0.02405 ns (at most 0.033335), u_merger.su_rec$_DFF_P_/CLK at 0.4309, mean 0.4069
+         port_skew/func/FF/clk: 0.017789 ns (at most 0.033335), u_merger.su_rec$_DFF_P_/CLK at 0.3435, mean 0.3258
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        1 of 1 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed
+         fail pending/*: nothing fails under the pending row vor_top:record: remove the row
+   figures: synth_cells=38039 cell_area_um2=13287 power_mw=727.76 setup_slack_ns=0.013275 hold_slack_ns=0.002505 timed_endpoints=99992
+   SIGNOFF FAIL vor_top (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+The record failure is the open item ``vor_top:record`` itself, which stood
+for the missing run and is removed with these figures. The clocks failure is
+real. The specification's port skew for ASAP7 (registers on port paths
+within 5% of the period, 33.3 ps, of the mean clock arrival) holds for 1,669
+of the 1,670 port registers. ``u_merger.su_rec``, the register behind the
+``su_rec`` output, is clocked 34.1 ps after the mean at SS. Its clock goes
+through the trunk buffer that replaced the merger's side gate and then
+through one of the gate's copies at the leaves (the clock tree stage moves
+the gates that ``su_ready`` enables down to the leaves; the copy is an
+ICGx4, slower than the leaf buffer that it replaced). The registers of the
+sixteen setup groups, which drive ``su_data`` from gates of the same kind,
+lie between 9.8 ps before and 32.4 ps after the mean at SS (groups 1 and 3
+within 1.5 ps of the limit), read from the run's own timing tables. The miss is open in ``signoff/pending`` with its figure. Shift mode
+passes with 34.1 ps against its own 250 ps.
+
+Not judged by this run: the drc deck's sample of 564 of 2,816 windows and
+its 14 rules that stock blocks break too; LVS inside the slices (each was
+traced as its LEF pins, and the slice's own run judges it) and device
+extraction; the descriptor SRAMs' power beyond their Liberty.
