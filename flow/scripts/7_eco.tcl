@@ -194,6 +194,66 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts [format "setup wns after recovery %.1f ps" [worst_slack -max -corner slow]]
   }
 
+  # The clock tree stage moves the gates that a late input enables down to
+  # the leaves, as copies of LATE_GATE_CELL, and leaves a LATE_GATE_TRUNK
+  # buffer where each gate stood. The copies are slower than the leaf
+  # buffers that they replace, so the registers below come late: on the
+  # layout of run top-e6 the register behind su_rec stood 34.1 ps after the
+  # mean arrival at SS, over the specification's 5% of the period for port
+  # registers. A level that names ECO_TRUNK_CELL gives each such trunk whose
+  # latest register lies more than ECO_TRUNK_SKEW after the slow corner's
+  # mean that cell instead. Only those branches move, so the mean and the
+  # register nearest it, which the port budgets count from, stay as they
+  # were.
+  proc registers_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master eq $::env(LATE_GATE_CELL)} {
+        lappend found {*}[registers_below [[$inst findITerm GCLK] getNet]]
+      } elseif {$master in $::env(CTS_BUFFERS) || $master in [list $::env(LATE_GATE_TRUNK) $::env(ECO_TRUNK_CELL)]} {
+        lappend found {*}[registers_below [[$inst findITerm Y] getNet]]
+      } elseif {[string match SDF* $master]} {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    return $found
+  }
+  proc align_gate_trunks {limit cell} {
+    read_constraints slow
+    set pins [dict get [::clock_arrival::sinks clk] slow]
+    set mean [::clock_arrival::mean $pins]
+    set late {}
+    dict for {pin time} $pins {
+      dict set late [get_full_name $pin] [expr {$time - $mean}]
+    }
+    set trunks 0
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $::env(LATE_GATE_TRUNK) || ![string match *_trunk [$inst getName]]} continue
+      incr trunks
+      set worst -1e9
+      set latest ""
+      foreach pin [registers_below [[$inst findITerm Y] getNet]] {
+        if {[dict exists $late $pin] && [dict get $late $pin] > $worst} {
+          set worst [dict get $late $pin]
+          set latest $pin
+        }
+      }
+      if {$worst > $limit} {
+        puts [format "trunk %s: %s at %.1f ps after the mean, now %s" [$inst getName] $latest $worst $cell]
+        replace_cell [get_cells [$inst getName]] $cell
+        incr resized
+      }
+    }
+    puts "gate trunks: $trunks, given $cell: $resized"
+  }
+  if {$round == 1 && [info exists ::env(ECO_TRUNK_CELL)] && $::env(ECO_TRUNK_CELL) ne ""} {
+    align_gate_trunks $::env(ECO_TRUNK_SKEW) $::env(ECO_TRUNK_CELL)
+  }
+
   foreach corner {fast typical slow} {
     read_constraints $corner
     if {[worst_slack -min -corner $corner] < $::env(ECO_HOLD_MARGIN)} {

@@ -88,6 +88,11 @@ export ECO_HOLD_MARGIN := 5
 # ps at SS), and shift mode has 5 ns for setup.
 export ECO_SHIFT_SDC := constraints/vor_top.shift.sdc
 export ECO_SHIFT_HOLD_MARGIN := 20
+# The registers below the moved gates come late (run top-e6: the register
+# behind su_rec 34.1 ps after the mean at SS, against 33.3); the ECO gives
+# the trunks above those later than 28 ps a stronger buffer.
+export ECO_TRUNK_CELL := BUFx12f_ASAP7_75t_L
+export ECO_TRUNK_SKEW := 28
 # Hold buffers that the two-corner stages left on paths within 10 ps of
 # setup at SS are taken down to the fastest cell that keeps 10 ps of hold
 # through them at every corner (run top-e4)
