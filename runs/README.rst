@@ -511,3 +511,25 @@ and what it decided.
      - 13,287
      - 75.0%
      - :doc:`vor_top_power_grid`
+   * - top-e7
+     - vor_top
+     - routed ECO
+     - +1.3
+     - 0
+     - +8.7 / +5.1
+     - 1 edge
+     - 0
+     - 13,218
+     - 75.0%
+     - :doc:`vor_top_port_skew` (not adopted)
+   * - top-e8
+     - vor_top
+     - routed ECO
+     - +11.5
+     - 0
+     - +8.0 / +5.1
+     - 1 edge
+     - 0
+     - 13,287
+     - 75.0%
+     - :doc:`vor_top_port_skew`

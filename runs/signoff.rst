@@ -245,8 +245,10 @@ the gates that ``su_ready`` enables down to the leaves; the copy is an
 ICGx4, slower than the leaf buffer that it replaced). The registers of the
 sixteen setup groups, which drive ``su_data`` from gates of the same kind,
 lie between 9.8 ps before and 32.4 ps after the mean at SS (groups 1 and 3
-within 1.5 ps of the limit), read from the run's own timing tables. The miss is open in ``signoff/pending`` with its figure. Shift mode
-passes with 34.1 ps against its own 250 ps.
+within 1.5 ps of the limit), read from the run's own timing tables. Shift mode passes with 34.1 ps against its own 250 ps. The ECO of run
+top-e8 gives that trunk a stronger buffer (*The top's port-register skew*);
+the clocks check has not yet run on that layout, so the item stays open in
+``signoff/pending`` until a whole run judges it.
 
 Not judged by this run: the drc deck's sample of 564 of 2,816 windows and
 its 14 rules that stock blocks break too; LVS inside the slices (each was
