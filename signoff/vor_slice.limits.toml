@@ -22,3 +22,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0                # scan shift, 200 MHz
 uncertainty_ns = [0.008, 0.020]
+
+# outline fixed at RTL freeze: 209.574 x 222.210 um die, its core at the specification's 62% slice utilization
+[[goal]]
+figure = "die_area_um2"
+max = 46570

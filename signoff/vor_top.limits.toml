@@ -63,3 +63,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_strip_triangles_per_cycle"
 min = 0.99
+
+# outline fixed at RTL freeze: 872.856 x 311.850 um die, four slice outlines in a row with the band below
+[[goal]]
+figure = "die_area_um2"
+max = 272201
