@@ -117,6 +117,59 @@ module vor_tb;
     .scan_out     (scan_out)
   );
 
+  // A second slice, driven at its own ports. Through the top, the merger's
+  // four records hold a slice to about one read in three cycles, so only
+  // here can requests follow the credits at full rate and keep a set busy.
+  logic                    lone_rst_n = 1'b0;
+  logic                    lone_wr_valid = 1'b0;
+  logic                    lone_wr_ready;
+  logic [RECORD_W-1:0]     lone_wr_data = '0;
+  logic [LANES-1:0]        lone_wr_mask = '0;
+  logic [4:0]              lone_wr_comp = '0;
+  logic [SLOT_W-1:0]       lone_wr_slot = '0;
+  logic                    lone_grp_valid;
+  logic                    lone_grp_ready = 1'b0;
+  logic [SLOT_W-1:0]       lone_grp_slot;
+  logic [FT_W-1:0]         lone_ft_out;
+  logic                    lone_rq_valid = 1'b0;
+  logic                    lone_rq_read = 1'b0;
+  logic [SLOT_W-1:0]       lone_rq_slot = '0;
+  logic                    lone_rb_valid;
+  logic                    lone_rb_beat;
+  logic [BEAT_W-1:0]       lone_rb_data;
+  logic                    lone_st_credit;
+  logic [ERROR_KINDS-1:0]  lone_st_error;
+  logic [SLICE_CHAINS-1:0] lone_scan_out;
+
+  vor_slice lone (
+    .clk          (clk),
+    .rst_n        (lone_rst_n),
+    .scan_en      (1'b0),
+    .scan_in      ('0),
+    .scan_out     (lone_scan_out),
+    .sm_wr_valid  (lone_wr_valid),
+    .sm_wr_ready  (lone_wr_ready),
+    .sm_wr_data   (lone_wr_data),
+    .sm_wr_mask   (lone_wr_mask),
+    .sm_wr_comp   (lone_wr_comp),
+    .sm_wr_slot   (lone_wr_slot),
+    .sm_grp_valid (lone_grp_valid),
+    .sm_grp_ready (lone_grp_ready),
+    .sm_grp_slot  (lone_grp_slot),
+    .ft_in        ('0),
+    .ft_out       (lone_ft_out),
+    .rq_valid     (lone_rq_valid),
+    .rq_read      (lone_rq_read),
+    .rq_slot      (lone_rq_slot),
+    .rq_rel       (1'b0),
+    .rq_rel_group ('0),
+    .rb_valid     (lone_rb_valid),
+    .rb_beat      (lone_rb_beat),
+    .rb_data      (lone_rb_data),
+    .st_credit    (lone_st_credit),
+    .st_error     (lone_st_error)
+  );
+
   // Descriptor to setup beat, in clk edges, for a record read without
   // contention: 10 from the grant (the interface's bound) and 10 for the way
   // to the grant, which is the pd port register, the queue macro's write, its
@@ -313,7 +366,48 @@ module vor_tb;
       end
       default: su_ready = 1'b0;
     endcase
+
+    drive_lone();
   end
+
+  // lone slice: its traffic, and the data it must give back
+  write_t            lone_writes [$];
+  bit                lone_wr_taken = 0;
+  int                lone_grp_want = 0;
+  bit [SLOT_W-1:0]   lone_held [$];
+  bit [SLOT_W-1:0]   lone_reads [$];
+  bit [SLOT_W-1:0]   lone_pending [$];
+  int                lone_credits = REQUEST_QUEUE;
+  bit                lone_beat = 0;
+  bit [RECORD_W-1:0] lone_stored [int];
+  longint            lone_accepted = -1;
+  bit [1:0]          lone_seen [64];
+
+  function automatic int lone_key(bit [SLOT_W-1:0] slot, int comp);
+    return int'(slot[SLOT_W-1:5]) * COMPONENTS + comp;
+  endfunction
+
+  // A request goes only while a credit is held, as the top would send it.
+  function automatic void drive_lone();
+    lone_grp_ready = lone_grp_want > 0;
+    if (!(lone_wr_valid && !lone_wr_taken)) begin
+      if (lone_writes.size() > 0) begin
+        lone_wr_valid = 1'b1;
+        lone_wr_slot = lone_writes[0].slot;
+        lone_wr_comp = lone_writes[0].comp;
+        lone_wr_mask = lone_writes[0].mask;
+        lone_wr_data = lone_writes[0].data;
+      end else begin
+        lone_wr_valid = 1'b0;
+      end
+    end
+    lone_wr_taken = 0;
+
+    lone_rq_valid = lone_reads.size() > 0 && lone_credits > 0;
+    lone_rq_read = lone_rq_valid;
+    if (lone_rq_valid)
+      lone_rq_slot = lone_reads[0];
+  endfunction
 
   // core reset as seen at the ports: edges where rst_n was first sampled low and high
   longint reset_fall = -100;
@@ -389,8 +483,10 @@ module vor_tb;
       beat_in_triangle = 0;
     end
 
-    if (checking)
+    if (checking) begin
       monitor();
+      lone_monitor();
+    end
 
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
@@ -428,6 +524,61 @@ module vor_tb;
       last_progress = cycle;
     else if (cycle - last_progress > 3000)
       fail("no setup beat for 3000 cycles while beats are expected");
+  endfunction
+
+  // Only full-mask writes go to the lone slice, so a component is stored whole.
+  function automatic void lone_monitor();
+    if ($isunknown({lone_wr_ready, lone_grp_valid, lone_rb_valid, lone_st_credit, lone_st_error}))
+      fail("a handshake or status output of the lone slice is unknown");
+    lone_seen[cycle % 64] = {lone_rb_valid === 1'b1, lone_rb_beat === 1'b1};
+
+    if (lone_wr_valid && lone_wr_ready === 1'b1) begin
+      lone_stored[lone_key(lone_wr_slot, int'(lone_wr_comp))] = lone_wr_data;
+      void'(lone_writes.pop_front());
+      lone_wr_taken = 1;
+      lone_accepted = cycle;
+    end
+    if (lone_grp_ready && lone_grp_valid === 1'b1) begin
+      lone_held.push_back(lone_grp_slot);
+      lone_grp_want--;
+    end
+    if (lone_rq_valid) begin
+      lone_pending.push_back(lone_rq_slot);
+      void'(lone_reads.pop_front());
+      lone_credits--;
+    end
+    if (lone_st_credit === 1'b1)
+      lone_credits++;
+    if (lone_credits > REQUEST_QUEUE)
+      fail($sformatf("the lone slice returned %0d credits with four requests at most", lone_credits));
+    if (lone_st_error !== '0)
+      fail($sformatf("the lone slice reported errors %b", lone_st_error));
+    if (lone_rb_valid === 1'b1)
+      lone_check_beat();
+  endfunction
+
+  function automatic void lone_check_beat();
+    bit [SLOT_W-1:0] slot;
+    int key;
+    int wrong;
+    if (lone_pending.size() == 0) begin
+      fail("the lone slice gave a beat with no read pending");
+      return;
+    end
+    slot = lone_pending[0];
+    if (lone_rb_beat !== lone_beat)
+      fail($sformatf("the lone slice gave beat %b of slot 0x%03x, want beat %0d", lone_rb_beat, slot, lone_beat));
+    wrong = 0;
+    for (int k = 0; k < 16; k++) begin
+      key = lone_key(slot, 16 * int'(lone_beat) + k);
+      if (lone_stored.exists(key) && lone_rb_data[32*k +: 32] !== lone_stored[key][32*slot[4:0] +: 32])
+        wrong++;
+    end
+    if (wrong > 0)
+      fail($sformatf("beat %0d of slot 0x%03x of the lone slice has %0d wrong components", lone_beat, slot, wrong));
+    if (lone_beat)
+      void'(lone_pending.pop_front());
+    lone_beat = !lone_beat;
   endfunction
 
   function automatic void check_known();
@@ -1578,6 +1729,138 @@ module vor_tb;
     check_counts();
   endtask
 
+  // lone slice: keep at least two reads of group x waiting to be sent
+  function automatic void lone_top_up(bit [SLOT_W-1:0] x, ref int lane);
+    while (lone_reads.size() < 2) begin
+      lone_reads.push_back(x | SLOT_W'(lane));
+      lane = (lane + 1) % LANES;
+    end
+  endfunction
+
+  function automatic bit lone_steady(int edges);
+    for (int i = 0; i < edges; i++)
+      if (!lone_seen[(cycle - i) % 64][1])
+        return 0;
+    return 1;
+  endfunction
+
+  // Reads of x hold set 0 with one beat pair after another while single
+  // writes of y, in the same set, wait for it. A write accepted at edge A
+  // enters the write queue at A + 3 (the input register and two rotator
+  // stages) and has waited 16 cycles there at A + 19, so its set cycle ends
+  // at the first pair boundary from A + 20. A beat is sampled on rb_* four
+  // edges after its set cycle (five edges from request to beat 0, less the
+  // request register), so the stream must miss exactly one beat 0, at the
+  // first pair boundary from A + 24, and no beat before it.
+  task automatic write_priority();
+    localparam int WRITES = 6;
+    bit [SLOT_W-1:0] in_set0 [$];
+    bit [SLOT_W-1:0] x;
+    bit [SLOT_W-1:0] y;
+    int lane;
+    int waited;
+    int comp;
+    longint accepted;
+    longint gap;
+    write_t w;
+
+    lone_grp_want = 3;
+    waited = 0;
+    while (lone_held.size() < 3 && waited < 100) begin
+      step();
+      waited++;
+    end
+    foreach (lone_held[i])
+      if (lone_held[i][SLOT_W-1] == 1'b0)
+        in_set0.push_back(lone_held[i]);
+    if (in_set0.size() < 2) begin
+      fail("the lone slice handed out fewer than two groups of set 0 in three");
+      return;
+    end
+    x = in_set0[0];
+    y = in_set0[1];
+
+    for (int c = 0; c < COMPONENTS; c++) begin
+      w.slot = x;
+      w.comp = 5'(c);
+      w.mask = '1;
+      w.data = rand_record();
+      w.tag = -1;
+      lone_writes.push_back(w);
+    end
+    while (lone_writes.size() > 0)
+      step();
+    wait_cycles(8);
+
+    // Write i is offered after a beat (i + 1) % 2, so that it is accepted
+    // beside beat i % 2, and the writes cover both phases and each queue
+    // entry twice.
+    lane = 0;
+    for (int i = 0; i < WRITES; i++) begin
+      waited = 0;
+      do begin
+        lone_top_up(x, lane);
+        step();
+        waited++;
+      end while (!(lone_steady(8) && lone_seen[cycle % 64][0] == 1'((i + 1) % 2)) && waited < 200);
+      if (waited >= 200) begin
+        fail("reads of the lone slice never held their set without a break");
+        break;
+      end
+
+      comp = 5 * i % COMPONENTS;
+      w.slot = y;
+      w.comp = 5'(comp);
+      w.mask = '1;
+      w.data = rand_record();
+      w.tag = -1;
+      lone_writes.push_back(w);
+      accepted = lone_accepted;
+      waited = 0;
+      while (lone_accepted == accepted && waited < 20) begin
+        lone_top_up(x, lane);
+        step();
+        waited++;
+      end
+      if (lone_accepted == accepted) begin
+        fail($sformatf("the lone slice did not accept component %0d of group 0x%03x", comp, y));
+        break;
+      end
+      accepted = lone_accepted;
+      gap = accepted + 24 + longint'(lone_seen[accepted % 64][0]);
+
+      while (cycle < gap + 1) begin
+        lone_top_up(x, lane);
+        step();
+      end
+      for (longint e = accepted - 7; e < gap; e++)
+        if (!lone_seen[e % 64][1])
+          fail($sformatf("the reads of the lone slice missed a beat at edge %0d, before the write accepted at edge %0d had waited 16 cycles",
+                         e, accepted));
+      if (lone_seen[gap % 64][1])
+        fail($sformatf("a write accepted at edge %0d had not taken set 0 from the reads by the pair boundary of edge %0d",
+                       accepted, gap));
+      if (lone_seen[(gap + 1) % 64] != 2'b10)
+        fail($sformatf("the reads of the lone slice did not go on with beat 0 at edge %0d", gap + 1));
+    end
+
+    // every written component of y read back, in lanes 0 and 31
+    waited = 0;
+    while ((lone_reads.size() > 0 || lone_pending.size() > 0) && waited < 100) begin
+      step();
+      waited++;
+    end
+    lone_reads.push_back(y);
+    lone_reads.push_back(y | SLOT_W'(LANES - 1));
+    waited = 0;
+    while ((lone_reads.size() > 0 || lone_pending.size() > 0 || lone_writes.size() > 0) && waited < 200) begin
+      step();
+      waited++;
+    end
+    if (waited >= 200)
+      fail("reads of the lone slice did not finish");
+  endtask
+
   task automatic test_set_busy();
     int in_set [2][$];
     int busy;
@@ -1589,6 +1872,8 @@ module vor_tb;
     int sent;
     longint start_cycle;
     su_mode = SU_ALWAYS;
+
+    write_priority();
 
     take_groups(0, 6);
     for (int i = 0; i < 6; i++)
@@ -1766,6 +2051,7 @@ module vor_tb;
     #(period_ns * 0.3 * 1ns);
     rst_n = 1'b1;
     presetn = 1'b1;
+    lone_rst_n = 1'b1;
     repeat (12)
       @(posedge clk);
     checking = 1;
