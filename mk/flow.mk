@@ -156,7 +156,7 @@ $(RESULTS_DIR)/4_place.odb $(RESULTS_DIR)/4_place.def &: $(STAMPS)/place
 # clock tree, with setup and hold repair against it
 CTS_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW \
                 HOLD_MARGIN HOLD_BUFFER_CELLS HOLD_MAX_BUFFER_PERCENT DONT_USE_CELLS LIB_FILES_FAST
-CTS_SCRIPTS := $(call stage_script,5_cts.tcl) flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl $(PNR_HOOKS)
+CTS_SCRIPTS := flow/scripts/clock_skew.tcl $(call stage_script,5_cts.tcl) flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl $(PNR_HOOKS)
 $(STAMPS)/cts: $(RESULTS_DIR)/4_place.odb $(SDC_FILE) $(SDC_INCLUDES) $(CTS_SCRIPTS) flow-force
 	$(call stamp,$(CTS_SETTINGS))
 
@@ -166,7 +166,7 @@ $(RESULTS_DIR)/5_cts.odb $(RESULTS_DIR)/5_cts.def &: $(STAMPS)/cts
 
 # global route, with repair on the routes
 GROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN HOLD_BUFFER_CELLS HOLD_MAX_BUFFER_PERCENT DONT_USE_CELLS LIB_FILES_FAST
-GROUTE_SCRIPTS := $(call stage_script,6_groute.tcl) flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl $(PNR_HOOKS)
+GROUTE_SCRIPTS := flow/scripts/clock_skew.tcl $(call stage_script,6_groute.tcl) flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl $(PNR_HOOKS)
 $(STAMPS)/groute: $(RESULTS_DIR)/5_cts.odb $(SDC_FILE) $(SDC_INCLUDES) $(GROUTE_SCRIPTS) flow-force
 	$(call stamp,$(GROUTE_SETTINGS))
 
@@ -177,7 +177,7 @@ $(RESULTS_DIR)/6_groute.odb: $(STAMPS)/groute
 
 # detailed route, fillers and the final views
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN HOLD_BUFFER_CELLS HOLD_MAX_BUFFER_PERCENT FILL_CELLS DONT_USE_CELLS LIB_FILES_FAST
-ROUTE_SCRIPTS := $(call stage_script,6_route.tcl) flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl $(PNR_HOOKS)
+ROUTE_SCRIPTS := flow/scripts/clock_skew.tcl $(call stage_script,6_route.tcl) flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl $(PNR_HOOKS)
 $(STAMPS)/route: $(RESULTS_DIR)/6_groute.odb $(SDC_FILE) $(SDC_INCLUDES) $(ROUTE_SCRIPTS) flow-force
 	$(call stamp,$(ROUTE_SETTINGS))
 
@@ -195,8 +195,9 @@ $(RESULTS_DIR)/6_final.gds: $(STAMPS)/gds
 
 # hold ECO on the routed database at every corner, with its own GDS
 ECO_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_HOLD_MARGIN HOLD_BUFFER_CELLS HOLD_MAX_BUFFER_PERCENT FILL_CELLS \
-                DONT_USE_CELLS LIB_FILES_FAST LIB_FILES_TYPICAL
-ECO_SCRIPTS := $(call stage_script,7_eco.tcl) flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl $(PNR_HOOKS)
+                DONT_USE_CELLS LIB_FILES_FAST LIB_FILES_TYPICAL ECO_RECOVER_SETUP_MARGIN ECO_RECOVER_HOLD_MARGIN \
+                ECO_RECOVER_CELLS ECO_RECOVER_THROUGH ECO_LEFTOVER_HOLD_CELL
+ECO_SCRIPTS := flow/scripts/clock_skew.tcl $(call stage_script,7_eco.tcl) flow/scripts/load.tcl flow/scripts/stage_reports.tcl flow/scripts/utilization.tcl $(PNR_HOOKS)
 $(STAMPS)/eco: $(RESULTS_DIR)/6_final.odb $(SDC_FILE) $(SDC_INCLUDES) $(ECO_SCRIPTS) flow-force
 	$(call stamp,$(ECO_SETTINGS))
 

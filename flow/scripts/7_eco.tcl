@@ -134,7 +134,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # ECO_RECOVER_CELLS (a buffer, then the hold buffers from the fastest) that
   # keeps ECO_RECOVER_HOLD_MARGIN of hold through it. The fast corner chooses
   # first, and the other corners only take a cell back up, so no cell gets
-  # slower than it was.
+  # slower than it was. Paths to the pins named in ECO_RECOVER_THROUGH are
+  # taken whatever their slack, since the view's setup slack there is not
+  # the level's share of the path.
   proc hold_slack_through {pin corner} {
     set paths [find_timing_paths -through $pin -path_delay min -corner $corner]
     if {![llength $paths]} {
@@ -146,8 +148,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set sizes $::env(ECO_RECOVER_CELLS)
     read_constraints slow
     set original {}
-    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
-                    -endpoint_path_count 1 -slack_max $setup_margin] {
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+                 -endpoint_path_count 1 -slack_max $setup_margin]
+    if {[info exists ::env(ECO_RECOVER_THROUGH)] && $::env(ECO_RECOVER_THROUGH) ne ""} {
+      lappend paths {*}[find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+                          -endpoint_path_count 1 -to [get_pins $::env(ECO_RECOVER_THROUGH)]]
+    }
+    foreach path $paths {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output"} {
@@ -194,66 +201,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts [format "setup wns after recovery %.1f ps" [worst_slack -max -corner slow]]
   }
 
-  # The clock tree stage moves the gates that a late input enables down to
-  # the leaves, as copies of LATE_GATE_CELL, and leaves a LATE_GATE_TRUNK
-  # buffer where each gate stood. The copies are slower than the leaf
-  # buffers that they replace, so the registers below come late: on the
-  # layout of run top-e6 the register behind su_rec stood 34.1 ps after the
-  # mean arrival at SS, over the specification's 5% of the period for port
-  # registers. A level that names ECO_TRUNK_CELL gives each such trunk whose
-  # latest register lies more than ECO_TRUNK_SKEW after the slow corner's
-  # mean that cell instead. Only those branches move, so the mean and the
-  # register nearest it, which the port budgets count from, stay as they
-  # were.
-  proc registers_below {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {$master eq $::env(LATE_GATE_CELL)} {
-        lappend found {*}[registers_below [[$inst findITerm GCLK] getNet]]
-      } elseif {$master in $::env(CTS_BUFFERS) || $master in [list $::env(LATE_GATE_TRUNK) $::env(ECO_TRUNK_CELL)]} {
-        lappend found {*}[registers_below [[$inst findITerm Y] getNet]]
-      } elseif {[string match SDF* $master]} {
-        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-    return $found
-  }
-  proc align_gate_trunks {limit cell} {
-    read_constraints slow
-    set pins [dict get [::clock_arrival::sinks clk] slow]
-    set mean [::clock_arrival::mean $pins]
-    set late {}
-    dict for {pin time} $pins {
-      dict set late [get_full_name $pin] [expr {$time - $mean}]
-    }
-    set trunks 0
-    set resized 0
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[[$inst getMaster] getName] ne $::env(LATE_GATE_TRUNK) || ![string match *_trunk [$inst getName]]} continue
-      incr trunks
-      set worst -1e9
-      set latest ""
-      foreach pin [registers_below [[$inst findITerm Y] getNet]] {
-        if {[dict exists $late $pin] && [dict get $late $pin] > $worst} {
-          set worst [dict get $late $pin]
-          set latest $pin
-        }
-      }
-      if {$worst > $limit} {
-        puts [format "trunk %s: %s at %.1f ps after the mean, now %s" [$inst getName] $latest $worst $cell]
-        replace_cell [get_cells [$inst getName]] $cell
-        incr resized
-      }
-    }
-    puts "gate trunks: $trunks, given $cell: $resized"
-  }
-  if {$round == 1 && [info exists ::env(ECO_TRUNK_CELL)] && $::env(ECO_TRUNK_CELL) ne ""} {
-    align_gate_trunks $::env(ECO_TRUNK_SKEW) $::env(ECO_TRUNK_CELL)
-  }
-
   foreach corner {fast typical slow} {
     read_constraints $corner
     if {[worst_slack -min -corner $corner] < $::env(ECO_HOLD_MARGIN)} {
@@ -292,6 +239,39 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   if {[shift_mode]} {
     pad_scan_in_hold $::env(ECO_SHIFT_HOLD_MARGIN) [lindex $::env(HOLD_BUFFER_CELLS) end]
+  }
+
+  # The repair pads with a single kind of hold buffer, and leaves an end
+  # where that buffer would break setup at SS: on the slice's ft_out flops,
+  # whose window between the budgets is some 20 ps wide, it left hold at
+  # -0.7 ps at FF with 21 ps of setup (run slice-e2). Each end still below
+  # zero at any corner gets ECO_LEFTOVER_HOLD_CELL ahead of its pin, a
+  # round at a time.
+  proc pad_leftover_hold {cell} {
+    set added 0
+    for {set round 1} {$round <= 3} {incr round} {
+      set pins {}
+      foreach corner {fast typical slow} {
+        read_constraints $corner
+        foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                        -endpoint_path_count 1 -slack_max 0] {
+          set pin [get_property $path endpoint]
+          dict set pins [get_full_name $pin] $pin
+        }
+      }
+      if {![dict size $pins]} {
+        break
+      }
+      dict for {name pin} $pins {
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name leftover_hold
+        incr added
+      }
+    }
+    puts "buffers on hold ends that the repair left: $added"
+    read_constraints slow
+  }
+  if {[info exists ::env(ECO_LEFTOVER_HOLD_CELL)] && $::env(ECO_LEFTOVER_HOLD_CELL) ne ""} {
+    pad_leftover_hold $::env(ECO_LEFTOVER_HOLD_CELL)
   }
   set_dont_use $::env(HOLD_BUFFER_CELLS)
 

@@ -1,6 +1,19 @@
 # Timing, area and clock reports of a stage at every loaded corner
 
 source flow/scripts/utilization.tcl
+source flow/scripts/clock_skew.tcl
+
+# The clock's arrival where the tree starts, past the port's driving cell,
+# so that a level above can count this level's insertion from its pin
+proc clock_root_arrival {port corner} {
+  set arrivals {}
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend arrivals [pin_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner]
+    }
+  }
+  tcl::mathfunc::min {*}$arrivals
+}
 
 proc stage_reports {stage corners} {
   set reports $::env(REPORTS_DIR)
@@ -43,7 +56,9 @@ proc stage_reports {stage corners} {
     set channel [open $clock_report a]
     foreach corner $corners {
       puts $channel [format "mean register clock arrival at %s: %.1f ps" $corner [mean_clock_arrival clk $corner]]
+      puts $channel [format "clock root arrival at %s: %.1f ps" $corner [clock_root_arrival clk $corner]]
     }
+    puts $channel [join [port_skew_lines clk [port_registers]] \n]
     close $channel
   }
 }

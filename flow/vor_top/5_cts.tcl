@@ -152,14 +152,25 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-stage_reports 5_cts_tree $stage_corners
 
-# each slice's clock pin, against the registers' mean in the clock report
+# Slices' registers against the top's own. The builder balances each
+# slice's clock pin by the insertion delay in its view, and left the
+# slices' registers 1 to 17 ps ahead of the top's at SS (run top-e8, flat).
+# That time comes off the sm and ft inputs, whose budgets count from the
+# top's registers. The leaf buffer that drives each slice's clock pin is
+# sized to match them here, and again on the routed wires in the ECO.
+set slices [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SLICE_DESIGN)} continue
+  $inst getName
+}]
 set channel [open $::env(REPORTS_DIR)/5_cts.slices.txt w]
-foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
-  puts $channel [format "%s clk arrival %.1f ps" $slice [get_property [get_pins $slice/clk] arrival_max_rise]]
-}
+balance_block_clocks $slices $::env(SLICE_CLOCK_REPORT) $::env(CLOCK_BUFFER_CELLS) $::env(SLICE_CLOCK_TOLERANCE) $channel
 close $channel
+estimate_parasitics -placement
+
+# port registers into the specification's window, with room for routing
+balance_port_registers clk $::env(CTS_PORT_SKEW) $::env(CTS_PORT_SKEW_ROUNDS)
+stage_reports 5_cts_tree $stage_corners
 
 # Setup at SS, slew and load, then hold at SS and FF with some margin kept
 # for flat timing. The delay cells are let in for hold alone.

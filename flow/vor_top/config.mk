@@ -77,6 +77,24 @@ export CTS_CLONE_GATES := 1
 export LATE_GATE_INPUTS := su_ready
 export LATE_GATE_CELL := ICGx4_ASAP7_75t_L
 export LATE_GATE_TRUNK := BUFx8_ASAP7_75t_L
+
+# after the tree: port registers within CTS_PORT_SKEW of the mean at SS,
+# by one step a round along the buffer and clock gate ladders, and the leaf
+# buffer of each slice's clock pin sized among CLOCK_BUFFER_CELLS to bring
+# its registers to the top's, with a delay buffer before the pin where the
+# slice stays over SLICE_CLOCK_TOLERANCE ahead; its insertion comes from its
+# clock report. The ECO changes no clock cell: resized there, a slice's leaf
+# had its shared input net routed again, which put a setup group's
+# registers 15 ps later (run top-e13).
+export CLOCK_GATE_CELLS := ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L \
+                          ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+export CLOCK_BUFFER_CELLS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                            BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_PORT_SKEW := 24
+export CTS_PORT_SKEW_ROUNDS := 3
+export SLICE_DESIGN := vor_slice
+export SLICE_CLOCK_REPORT := $(BUILD_ROOT)/vor_slice/reports/7_eco.clock.rpt
+export SLICE_CLOCK_TOLERANCE := 5
 export HOLD_MARGIN := 5
 export HOLD_BUFFER_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export HOLD_MAX_BUFFER_PERCENT := 40
@@ -88,17 +106,16 @@ export ECO_HOLD_MARGIN := 5
 # ps at SS), and shift mode has 5 ns for setup.
 export ECO_SHIFT_SDC := constraints/vor_top.shift.sdc
 export ECO_SHIFT_HOLD_MARGIN := 20
-# The registers below the moved gates come late (run top-e6: the register
-# behind su_rec 34.1 ps after the mean at SS, against 33.3); the ECO gives
-# the trunks above those later than 28 ps a stronger buffer.
-export ECO_TRUNK_CELL := BUFx12f_ASAP7_75t_L
-export ECO_TRUNK_SKEW := 28
 # Hold buffers that the two-corner stages left on paths within 10 ps of
 # setup at SS are taken down to the fastest cell that keeps 10 ps of hold
 # through them at every corner (run top-e4)
 export ECO_RECOVER_SETUP_MARGIN := 10
 export ECO_RECOVER_HOLD_MARGIN := 10
 export ECO_RECOVER_CELLS := BUFx2_ASAP7_75t_L $(HOLD_BUFFER_CELLS)
+# The slices' sm and ft inputs leave the top 30 ps of each path, while the
+# slices' views show the slack inside the slice as well: hold buffers there
+# took 125 ps at SS (run top-e3), so their paths are recovered too.
+export ECO_RECOVER_THROUGH := u_slice*/sm_* u_slice*/ft_in*
 
 # pictures: wide enough that single cells show
 export IMAGE_WIDTH := 4000
