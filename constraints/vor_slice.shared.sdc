@@ -47,6 +47,11 @@ set_input_delay {*}$clk_ref -min 0 $south_in
 set_output_delay {*}$clk_ref -max 250 $south_out
 set_output_delay {*}$clk_ref -min 0 $south_out
 
+# Second budget set: each pin's delay from the worst of its four contexts
+# in the flat timing of both levels' layouts, on top of the group delays
+# above, which stay as the least.
+source constraints/vor_slice.budget.sdc
+
 # scan chains
 set_input_delay {*}$clk_ref -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$clk_ref -min 0 [get_ports scan_in*]

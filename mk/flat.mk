@@ -1,26 +1,28 @@
 # Flat timing of the top with its four slices as netlists, on the variables
 # of mk/flow.mk and tools/tools.mk
 
-.PHONY: flat flat-clean flat-force
+.PHONY: flat flat-clean flat-force budget
 
 FLAT_DIR := $(BUILD_ROOT)/flat
 
-# the stages read, the routed ones unless make is told otherwise
-FLAT_SLICE_STAGE ?= 6_final
-FLAT_TOP_STAGE ?= 6_final
+# the stages read: the last that the flow builds, the routed hold ECO,
+# unless make is told otherwise
+FLAT_SLICE_STAGE ?= 7_eco
+FLAT_TOP_STAGE ?= 7_eco
 
-# A routed level's netlist is the one that the flow wrote. An earlier stage
-# writes none that matches its database, so its netlist is written beside
-# its parasitics.
+# Each netlist is written from the database beside its parasitics, so that
+# names match, except at 6_final, whose netlist the flow wrote from it.
 flat_netlist = $(if $(filter 6_final,$(2)),$(BUILD_ROOT)/$(1)/6_final.v,$(FLAT_DIR)/$(1).$(2).v)
 FLAT_SLICE_NETLIST ?= $(call flat_netlist,vor_slice,$(FLAT_SLICE_STAGE))
 FLAT_TOP_NETLIST ?= $(call flat_netlist,vor_top,$(FLAT_TOP_STAGE))
 FLAT_SLICE_SPEF ?= $(FLAT_DIR)/vor_slice.$(FLAT_SLICE_STAGE).spef
 FLAT_TOP_SPEF ?= $(FLAT_DIR)/vor_top.$(FLAT_TOP_STAGE).spef
 
-# margins kept on the second budget set, in ps
-FLAT_SETUP_MARGIN ?= 20
-FLAT_HOLD_MARGIN ?= 10
+# Margins kept on the second budget set, in ps. Both levels are routed and
+# extracted, so the margins cover only what moves between the slice's own
+# runs and the flat one.
+FLAT_SETUP_MARGIN ?= 10
+FLAT_HOLD_MARGIN ?= 5
 
 # both levels' SRAMs, whose single view serves every corner
 FLAT_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
@@ -78,7 +80,7 @@ $(FLAT_DIR)/flat_timing.tsv: $(FLAT_SUMMARIES) $(FLAT_DIR)/inputs.txt scripts/fl
 	  --level vor_top=$(FLAT_TOP_STAGE),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF) \
 	  --commit "$$(git describe --always --dirty)" \
 	  --setup-margin $(FLAT_SETUP_MARGIN) --hold-margin $(FLAT_HOLD_MARGIN) \
-	  --table $@ --summary $(FLAT_DIR)/flat_timing.txt
+	  --table $@ --summary $(FLAT_DIR)/flat_timing.txt --budget-sdc $(FLAT_DIR)/vor_slice.budget.sdc
 
 # the verdict is read back, so that negative slack fails every call
 flat: $(FLAT_DIR)/flat_timing.tsv
@@ -87,3 +89,8 @@ flat: $(FLAT_DIR)/flat_timing.tsv
 
 flat-clean:
 	rm -rf $(FLAT_DIR)
+
+# The second budget set that a passing flat run derives, pin by pin, taken
+# into the slice's constraints by hand: make budget, then rebuild the slice.
+budget: flat
+	cp $(FLAT_DIR)/vor_slice.budget.sdc constraints/vor_slice.budget.sdc

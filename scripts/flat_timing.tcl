@@ -212,6 +212,10 @@ set groups {
   rb {rb_*}
   st {st_*}
 }
+# the scan ports carry data in shift mode only
+if {$::env(FLAT_MODE) eq "shift"} {
+  dict set groups scan {scan_in* scan_out*}
+}
 file mkdir $out_dir/paths
 set channel [open $out_dir/pins.tsv w]
 puts $channel [join {instance group direction pin arrival_rise arrival_fall slack_rise slack_fall} \t]

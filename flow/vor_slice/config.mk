@@ -6,7 +6,7 @@ export VERILOG_FILES := rtl/vor_pkg.sv rtl/vor_clock_gate.sv rtl/vor_sync.sv rtl
 export SYNTH_BLACKBOXES :=
 export SYNTH_RESETS := rst_n
 export SDC_FILE := constraints/vor_slice.func.sdc
-SDC_INCLUDES := constraints/vor_slice.shared.sdc
+SDC_INCLUDES := constraints/vor_slice.shared.sdc constraints/vor_slice.budget.sdc
 
 export ADDITIONAL_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -45,12 +45,17 @@ export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW := 25
 export HOLD_MARGIN := 5
-export HOLD_BUFFER_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+# Hold is padded with plain buffers. A delay cell takes 2.2 to 2.4 times
+# as long at SS as at FF, a BUFx2 1.9 times, and the ft bits' window between
+# the second budget set's delays did not fit the delay cells (run slice-e3).
+export HOLD_BUFFER_CELLS := BUFx2_ASAP7_75t_L
 export HOLD_MAX_BUFFER_PERCENT := 40
 
 # routed ECO: hold at every corner against sign-off's reference register,
 # with a margin over the 3.2 ps by which the flow still reads it better
 export ECO_HOLD_MARGIN := 5
+# an end that the repair leaves at any corner gets one more buffer
+export ECO_LEFTOVER_HOLD_CELL := BUFx2_ASAP7_75t_L
 
 # abstract views are written from this stage's database
 export ABSTRACT_STAGE := 7_eco
