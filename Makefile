@@ -8,6 +8,7 @@ include mk/flow_top.mk
 include mk/checks.mk
 include tools/equiv.mk
 include mk/flat.mk
+include mk/handoff.mk
 -include mk/model.mk
 
 SIGNOFF := signoff

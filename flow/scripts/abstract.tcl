@@ -20,9 +20,19 @@ if {$view eq "lef"} {
 
 # Liberty: one corner a session. With several corners loaded, every view
 # took the slow corner's clock-to-output and hid hold misses at the top.
-set libraries [dict get {slow LIB_FILES typical LIB_FILES_TYPICAL fast LIB_FILES_FAST} $view]
-foreach lib $::env($libraries) {
-  read_liberty $lib
+# A level with hardened blocks inside times them through their own view of
+# the same corner, read after the kit's.
+set libraries [dict get {
+  slow {LIB_FILES BLOCK_LIB_SLOW}
+  typical {LIB_FILES_TYPICAL BLOCK_LIB_TYPICAL}
+  fast {LIB_FILES_FAST BLOCK_LIB_FAST}
+} $view]
+foreach setting $libraries {
+  if {[info exists ::env($setting)]} {
+    foreach lib $::env($setting) {
+      read_liberty $lib
+    }
+  }
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
 
