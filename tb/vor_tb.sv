@@ -561,6 +561,7 @@ module vor_tb;
     bit [SLOT_W-1:0] slot;
     int key;
     int wrong;
+    bit [RECORD_W-1:0] written;
     if (lone_pending.size() == 0) begin
       fail("the lone slice gave a beat with no read pending");
       return;
@@ -569,9 +570,16 @@ module vor_tb;
     if (lone_rb_beat !== lone_beat)
       fail($sformatf("the lone slice gave beat %b of slot 0x%03x, want beat %0d", lone_rb_beat, slot, lone_beat));
     wrong = 0;
+    // Test for the key in a statement of its own, before the entry is read.
+    // The simulator may evaluate both sides of an && ahead of the test, and
+    // a read of a missing key adds it as zero, which would check an
+    // unwritten component against zero.
     for (int k = 0; k < 16; k++) begin
       key = lone_key(slot, 16 * int'(lone_beat) + k);
-      if (lone_stored.exists(key) && lone_rb_data[32*k +: 32] !== lone_stored[key][32*slot[4:0] +: 32])
+      if (!lone_stored.exists(key))
+        continue;
+      written = lone_stored[key];
+      if (lone_rb_data[32*k +: 32] !== written[32*slot[4:0] +: 32])
         wrong++;
     end
     if (wrong > 0)
