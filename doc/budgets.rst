@@ -8,8 +8,9 @@ that counts from the mean clock arrival at the slice's registers. The SDC's
 budget procedures pick the register nearest that mean as the reference pin,
 so a budget moves with the clock tree and not with the die's clock pin.
 
-This record keeps the first budget set, the flat timing run that tests it
-in the four contexts, and the second set that we derive from that run.
+This record keeps both budget sets, the rule that turned the first into
+the second, and the flat timing that tests each in the four contexts. The
+constraints hold the second set.
 
 First budget set
 ----------------
@@ -46,9 +47,9 @@ stands in ``constraints/vor_slice.shared.sdc``, which both modes source.
      - 250 / 0 (shift 1000 / 0)
      - the top's test pins beside the slice, and 1 ns on each side of a chain in shift
 
-The flat run below groups the ports as sm, ft, rq, rb and st. The scan ports
-and ``rst_n`` belong to no group, and their paths count only in the design's
-totals.
+The flat run groups the ports as sm, ft, rq, rb and st, and in shift mode
+also scan (``scan_in`` and ``scan_out``). ``rst_n`` belongs to no group, and
+its paths count only in the design's totals.
 
 Flat timing
 -----------
@@ -65,7 +66,8 @@ The parasitics come from each level's database. A routed level is extracted
 with the platform's RC rules. A level that is only placed gets the placement
 estimate, so that the run can start before the top is routed, and the
 summary then marks every flat figure as an estimate. ``FLAT_SLICE_STAGE`` and
-``FLAT_TOP_STAGE`` choose the databases (``6_final`` unless given), and
+``FLAT_TOP_STAGE`` choose the databases (``7_eco``, the last stage that
+the flow builds, unless given), and
 ``FLAT_*_NETLIST`` and ``FLAT_*_SPEF`` can name the files directly.
 
 Two details differ from the top's own runs:
@@ -296,135 +298,16 @@ databases of the same stage. They gave between -4.2 and -29.1 ps as the
 worst sm slack and between -5.1 and -35.7 ps as the worst ft slack, so the
 estimate moves by some 25 ps from one clock tree of the top to the next.
 
-Second budget set (proposed)
-----------------------------
+Earlier runs under the first set
+--------------------------------
 
-For each group we take the worst context of the four instances, at SS in
-functional mode for the maximum delays and at FF in both modes for the
-minimum. The setup margin is 20 ps (3% of the period), for the top's
-routing, which the estimate leaves out. The hold margin is 10 ps. Hold
-inside a block has been seen to read 4 to 6 ps worse flat than alone, and
-the rest is again for the top's routing. Values are rounded outward to 5 ps.
-A minimum delay is never raised above the first set's 0, so no hold repair
-in the slice is given up before the top is routed. Shift-mode setup is not
-budgeted from, since it has over 4 ns.
-
-**This set is proposed. The constraints still hold the first set.**
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Delay
-     - First (ps)
-     - Worst context (ps)
-     - Second (ps)
-     - Slice's own slack, first / second (ps)
-   * - sm
-     - input max
-     - 300
-     - 377.8 (u_slice1)
-     - 400
-     - 48.2 / -51.8
-   * -
-     - input min
-     - 0
-     - -12.8 (u_slice2)
-     - -25
-     - 15.8 / -9.2
-   * -
-     - output max
-     - 300
-     - 319.9 (u_slice3)
-     - 340
-     - 53.3 / 13.3
-   * -
-     - output min
-     - 0
-     - -33.0 (u_slice3)
-     - -45
-     - 89.7 / 44.7
-   * - ft
-     - input max
-     - 360
-     - 428.6 (u_slice3)
-     - 450
-     - 38.2 / -51.8
-   * -
-     - input min
-     - 0
-     - -13.4 (u_slice2)
-     - -25
-     - 20.7 / -4.3
-   * -
-     - output max
-     - 200
-     - 111.2 (u_slice2)
-     - 135
-     - 86.7 / 151.7
-   * -
-     - output min
-     - 0
-     - -23.0 (u_slice3)
-     - -35
-     - 47.9 / 12.9
-   * - rq
-     - input max
-     - 250
-     - 236.9 (u_slice3)
-     - 260
-     - 62.4 / 52.4
-   * -
-     - input min
-     - 0
-     - 22.4 (u_slice2)
-     - 0
-     - 23.1 / 23.1
-   * - rb
-     - output max
-     - 250
-     - 204.0 (u_slice2)
-     - 225
-     - 146.5 / 171.5
-   * -
-     - output min
-     - 0
-     - -46.1 (u_slice1)
-     - -60
-     - 26.1 / -33.9
-   * - st
-     - output max
-     - 250
-     - 71.9 (u_slice2)
-     - 95
-     - 115.8 / 270.8
-   * -
-     - output min
-     - 0
-     - -12.1 (u_slice3)
-     - -25
-     - 50.4 / 25.4
-
-The last column is the slice's own worst slack on the group's pins, at SS
-for the maximum and at FF for the minimum, under each set. The ft, rb and
-st outputs give the slice time back, because the top's flops on them stand
-close to the slice, and the rest of the setup budgets take time from it.
-
-One delay serves every pin of a group, and the pin that sets the context is
-not the one that limits the slice. In sm the context of 377.8 ps comes from
-``sm_wr_mask`` and ``sm_wr_data`` pins, which have 96 ps and more of slack
-in the slice, while ``sm_wr_slot`` limits the slice at 48.2 ps and needs
-367.6 ps. In ft the context comes from ``ft_in[94]`` of ``u_slice3``, with
-107.5 ps of its own slack, and the worst bit alone has 38.2. Under the
-second set the slice's own slack on sm and ft inputs would be -51.8 ps,
-although the flat paths miss by only 0.9 and 9.8 ps. These two groups cannot
-close in the slice alone while the top clocks the slices' registers up to
-21 ps before its own. The minimum delays on sm, ft and rb ask for more hold
-padding in the slice, 9 ps on sm inputs, 4 ps on ft inputs and 34 ps on rb
-outputs.
+The runs below were made while the constraints held the first set. An
+earlier proposal for the second set, taken from the first flat run with one
+delay for each group, a margin of 20 ps on setup and 10 ps on hold, and the
+top's wires estimated, is superseded by the second set below.
 
 Flat result of the routed layouts
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make flat FLAT_SLICE_STAGE=7_eco FLAT_TOP_STAGE=7_eco`` ran at commit
 1af578a on the routed ECO layouts of runs slice-e1 and top-e3, each
@@ -536,16 +419,15 @@ slice's fast view. At FF the same group keeps 16.7 ps of hold. The earlier
 shift-mode hold misses on the ``scan_in`` paths are gone, since the top's
 ECO now repairs them (run top-e3).
 
-The script derives a second set from this run by the rule above. It asks
-500 ps for sm inputs and 490 ps for ft inputs, where the slice alone has
-61.2 and 54.4 ps of slack under the first set, so those two groups again
-cannot close in the slice alone under one constraint set; the top's clock
-to u_slice0 and the hold padding on its inputs are where the time lies.
-**No second set is applied**: the constraints hold the first set, and the
-flat misses stay listed as open.
+The script derived a second set from this run by the group rule of the
+earlier proposal. It asked 500 ps for sm inputs and 490 ps for ft inputs,
+where the slice alone had 61.2 and 54.4 ps of slack under the first set, so
+those two groups could not close in the slice alone with one delay a group.
+The top's clock to u_slice0 and the hold padding on its inputs were where
+the time lay, and no second set was applied then.
 
 After the top's hold padding was taken back
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Run top-e4 took the top's hold buffers on paths within 10 ps of setup down
 to the fastest cell that keeps 10 ps of hold at every corner (runs record
@@ -611,7 +493,7 @@ recovery can take nothing more without breaking the 10 ps of hold. The
 first budget set still stands, and the miss stays listed (``flat_setup``).
 
 On the layout of run top-e6
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The top was placed and routed again for its power grid (runs record *The
 top's power grid against its drop share*). The same command on the layouts
@@ -715,6 +597,360 @@ ft groups, which missed under this first set on the earlier layouts, keep
 not applied: flat timing has no miss left to list, but these figures rest
 on one placement of the top, and the earlier layouts show that another
 placement can move the sm and ft groups by 10 ps or more.
+
+Second budget set
+-----------------
+
+The second set stands in ``constraints/vor_slice.budget.sdc``, which the
+slice's shared constraints source after the group delays of the first set.
+It was taken in at commit ``bb758a5``. The first set has stood in the
+constraints since commit ``45e8fb6``.
+
+What the top took first
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On the routed layouts of runs slice-e1 and top-e8 the contexts asked far
+more of the slice than the first set: 446.1 ps for ``sm_wr_data`` inputs and
+461.8 ps for ``ft_in``, against 300 and 360. The time had gone in the top,
+in two ways (*The second budget set*, in the runs).
+
+- The top's clock tree reached the slices' registers 1.2 to 17.3 ps before
+  the top's own at SS, and the sm and ft budgets count from the top's
+  registers. The tree stage now sizes each slice's own leaf buffer, with a
+  delay buffer before the clock pin where that is not enough, until the
+  slice's registers meet the top's mean at SS.
+- The top padded hold on the paths into the slices' sm and ft pins against
+  the slices' fast views, with delay cells that take over twice as long at
+  SS. On ``sm3_wr_data[203]`` that came to about 120 ps against the top's
+  30 ps share. The ECO now takes every hold buffer on those paths down to
+  the fastest cell that keeps 10 ps of hold at every corner.
+
+With both in place (run top-e10), the contexts fell to 388.7 ps for
+``sm_wr_data`` and 430.8 ps for ``ft_in``. What is left of them is hold:
+at FF the top's reference register launches its early arrival some 20 ps
+before the mean, and the slices' registers lie behind the top's, so the
+inputs need padding somewhere.
+
+Rule
+~~~~
+
+The second set is taken pin by pin, since the pin that sets a group's
+context is seldom the one that limits the slice. In ``ft_in``, for example,
+the bits' own setup slack in the slice runs from 54.4 to 120.9 ps. On the
+flat run of slice-e1 and top-e10, a single delay for the group would have
+left the slice -30.6 ps of setup, and the delays by pin leave it +13.0 ps. For every pin the
+context is the worst of the four instances, at SS in functional mode for the
+maximum delay and at FF in both modes for the minimum. The margin is 10 ps
+on setup and 5 ps on hold, smaller than the 20 and 10 ps of the earlier
+proposal, because both levels are now routed and extracted and the margin no
+longer stands for the top's routing. Each delay is rounded outward to 5 ps
+and never lies inside the first set, so the first set's group delays remain
+the least. ``make flat`` writes the set from any passing run, and
+``make budget`` copies it into the constraints.
+
+The set was derived from the flat timing of runs slice-e1 and top-e10 at
+commit ``0719a92`` with the flow changes of ``4227aa5`` in the working tree.
+
+.. list-table:: The two sets, by port (ps)
+   :header-rows: 1
+
+   * - Port
+     - Pins
+     - First max / min
+     - Second max
+     - Second min
+   * - ``sm_wr_data``
+     - 1,024
+     - 300 / 0
+     - 350 to 400
+     - 0 to -20
+   * - ``sm_wr_mask``
+     - 32
+     - 300 / 0
+     - 350 to 390
+     - -5 to -20
+   * - ``sm_wr_comp``
+     - 5
+     - 300 / 0
+     - 355 to 375
+     - -10 to -20
+   * - ``sm_wr_slot``
+     - 9
+     - 300 / 0
+     - 365 to 385
+     - -5 to -10
+   * - ``sm_wr_valid``
+     - 1
+     - 300 / 0
+     - 325
+     - -30
+   * - ``sm_grp_ready``
+     - 1
+     - 300 / 0
+     - 345
+     - -20
+   * - ``sm_grp_slot``, ``sm_grp_valid``, ``sm_wr_ready`` (out)
+     - 6
+     - 300 / 0
+     - 335 to 340
+     - -5
+   * - ``ft_in``
+     - 128
+     - 360 / 0
+     - 385 to 445
+     - 0 to -30
+   * - ``ft_out`` (out)
+     - 128
+     - 200 / 0
+     - 200
+     - 0 to -10
+   * - ``rq_*``
+     - 16
+     - 250 / 0
+     - 250
+     - 0
+   * - ``rb_data`` (out)
+     - 512
+     - 250 / 0
+     - 250
+     - 0 to -30
+   * - ``rb_valid``, ``rb_beat`` (out)
+     - 2
+     - 250 / 0
+     - 250 to 305
+     - -5
+   * - ``st_error``, ``st_credit`` (out)
+     - 5
+     - 250 / 0
+     - 250
+     - -5 to -20
+   * - ``scan_in``, ``scan_out``
+     - 
+     - 250 / 0 (shift 1000 / 0)
+     - as the first
+     - as the first
+
+The slice was built again under the second set (run slice-e4). Its ft bits
+are the hard case: a single flop behind the pin, whose window the second set
+narrows from both sides. With the delay cells as hold buffers the slice
+missed by 0.6 ps of setup and 0.7 ps of hold (run slice-e2), so it now pads
+hold with BUFx2 alone, which takes 1.9 times as long at SS as at FF against
+2.2 to 2.4 for a delay cell. That costs 7,200 cells and 659 um2 in a slice.
+
+Flat result under each set
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both runs read the routed ECO layouts through ``make flat``. Under the first
+set these are the layouts of runs slice-e1 and top-e8, rebuilt from commit
+``bfe0244`` in a clean clone. Under the second set they are those of runs
+slice-e4 and top-e14, built with the flow and constraints of commit
+``bb758a5``.
+
+.. list-table:: Worst slack through each port group (ps)
+   :header-rows: 1
+
+   * - Check
+     - Group
+     - Set
+     - u_slice0
+     - u_slice1
+     - u_slice2
+     - u_slice3
+   * - SS setup
+     - sm
+     - first
+     - +24.0
+     - +38.3
+     - +31.4
+     - +14.5
+   * - 
+     - 
+     - second
+     - +61.1
+     - +69.6
+     - +63.3
+     - +13.7
+   * - 
+     - ft
+     - first
+     - +15.4
+     - +29.6
+     - +29.9
+     - +14.0
+   * - 
+     - 
+     - second
+     - +17.3
+     - +29.8
+     - +16.7
+     - +15.6
+   * - 
+     - rq
+     - first
+     - +223.4
+     - +204.2
+     - +170.9
+     - +235.0
+   * - 
+     - 
+     - second
+     - +213.9
+     - +172.6
+     - +163.6
+     - +233.8
+   * - 
+     - rb
+     - first
+     - +246.7
+     - +139.1
+     - +150.2
+     - +256.2
+   * - 
+     - 
+     - second
+     - +254.3
+     - +131.7
+     - +184.0
+     - +264.2
+   * - 
+     - st
+     - first
+     - +351.1
+     - +331.3
+     - +346.4
+     - +349.7
+   * - 
+     - 
+     - second
+     - +339.1
+     - +307.9
+     - +336.7
+     - +346.1
+   * - FF hold
+     - sm
+     - first
+     - +17.2
+     - +9.9
+     - +12.3
+     - +14.0
+   * - 
+     - 
+     - second
+     - +10.1
+     - +6.2
+     - +6.8
+     - +6.5
+   * - 
+     - ft
+     - first
+     - +10.5
+     - +10.1
+     - +12.6
+     - +9.9
+   * - 
+     - 
+     - second
+     - +7.0
+     - +6.6
+     - +7.0
+     - +7.0
+   * - 
+     - rq
+     - first
+     - +24.7
+     - +40.9
+     - +44.4
+     - +42.9
+   * - 
+     - 
+     - second
+     - +41.7
+     - +47.1
+     - +33.7
+     - +35.2
+   * - 
+     - rb
+     - first
+     - +18.8
+     - +20.4
+     - +19.5
+     - +25.6
+   * - 
+     - 
+     - second
+     - +38.0
+     - +25.9
+     - +22.6
+     - +40.1
+   * - 
+     - st
+     - first
+     - +35.2
+     - +47.8
+     - +26.9
+     - +49.6
+   * - 
+     - 
+     - second
+     - +51.4
+     - +34.0
+     - +39.1
+     - +50.9
+   * - SS setup, shift
+     - scan
+     - first
+     - +3551.0
+     - +3270.1
+     - +2876.5
+     - +2677.4
+   * - 
+     - 
+     - second
+     - +3507.3
+     - +3188.6
+     - +2796.3
+     - +2638.9
+   * - FF hold, shift
+     - scan
+     - first
+     - +28.7
+     - +87.8
+     - +234.2
+     - +336.5
+   * - 
+     - 
+     - second
+     - +21.0
+     - +97.1
+     - +239.1
+     - +346.8
+
+.. list-table:: Sessions under the second set (runs slice-e4 and top-e14)
+   :header-rows: 1
+
+   * - Session
+     - WNS (ps)
+     - TNS (ps)
+   * - SS setup, functional
+     - +1.3
+     - 0
+   * - SS setup, shift
+     - +112.0
+     - 0
+   * - FF hold, functional
+     - +5.1
+     - 0
+   * - FF hold, shift
+     - +5.1
+     - 0
+
+The worst setup path of the design lies inside the top. Under the second set
+the slice alone reads +2.5 ps of setup at SS and +3.8 ps of hold at FF, in
+the flat run's own sessions, and the worst endpoint inside each instance
+keeps +15.6 ps of setup and +5.2 ps of hold. The slices' registers lie
+-4.0 to +10.5 ps from the top's at SS and +6.6 to +16.4 ps at FF (mean
+arrivals), where the first set's layouts had -17.3 to -1.2 ps and +4.3 to
++8.1 ps.
 
 Not covered
 -----------

@@ -53,10 +53,12 @@ First review
      - No added macro power beyond the Liberty's, each macro's clock gated by
        its access, bumps as feed points across their pads, and the drop
        split as 0.6% for the slice and 2.4% for the top (but see S3).
-     - the sign-off ir check at both levels on the workload's activity
-       (both pass: 0.36% VDD and 0.40% VSS in the slice, 1.89% and 2.00% in
-       the top on the layout of run top-e6, whose M7 and M8/M9 grid the
-       top's first whole run at 3.6% led to)
+     - the sign-off ir check at both levels on the workload's activity, in
+       the whole runs of the final layouts (both pass: 0.27% VDD and 0.28%
+       VSS in the slice on run slice-e4, 1.91% and 2.02% in the top on run
+       top-e14, whose M7 and M8/M9 grid the top's first whole run at 3.6%
+       led to; on the earlier layouts slice-e1 and top-e6, 0.36% / 0.40%
+       and 1.89% / 2.00%)
      - closed
    * - R4
      - A write of component 3 under a full mask followed by one under mask
@@ -141,6 +143,7 @@ Second review
        top's IR run applies each slice's total current at its supply pins.
      - the sign-off ir check at both levels (both pass: the slice's run
        adds 3 mW to each of its 32 SRAMs, accessed or not, on top of their
-       Liberty power, and the top's run charges each slice the 168.5 mW of
-       the slice's own run)
+       Liberty power, and the top's run charges each slice the 170.1 mW of
+       the slice's own run; whole runs of the layouts of runs slice-e4 and
+       top-e14)
      - closed

@@ -52,3 +52,57 @@ Power
 The block takes one supply, VDD and VSS. Of the 3% of static drop allowed per
 rail, 0.6% is the slices' and 2.4% the top's, with the bumps at a pitch of 50
 um or less over the block.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view that the chip takes from the final stage
+of both levels (7_eco) into ``build/handoff/`` and checks each one. Its
+``MANIFEST.txt`` lists every file with its size and SHA-256 and the commit
+it was built from, and ``make handoff-selftest`` shows the check failing on
+damaged copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``gds/vor_top.gds``
+     - merged layout of the top, with the slice's own layout at all four
+       instances
+   * - ``lef/vor_top.lef``, ``lef/vor_slice.lef``
+     - abstracts with the signal pins, the supply straps as pins and every
+       used layer blocked
+   * - ``lib/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C
+   * - ``verilog/LEVEL.v``
+     - routed netlists, without supply pins
+   * - ``spef/LEVEL.spef``
+     - parasitics of the routed levels
+   * - ``sdc/LEVEL.func.sdc``, ``sdc/LEVEL.shift.sdc``
+     - constraints of both modes, with the shared files written in
+   * - ``doc/budgets.rst``, ``reports/flat_timing.txt`` and ``.tsv``
+     - the slice's port budgets and the flat timing of the final layouts
+
+Each Liberty view is written in a session of its own, from the routed
+database with extracted parasitics, under the functional constraints less
+their ``set_driving_cell`` lines. Inside the top's model the slices are timed
+through their own view of the same corner. The descriptor SRAMs have a
+typical view only, which every corner uses with a 10% derate, so the top's
+views are estimates on those paths. The model writer leaves out exceptions
+with ``-through`` or ``-to``, so the top's views can be slightly tighter than
+its SDC.
+
+The platform's extraction rules hold one model, which the flow uses at every
+corner, so each level has one SPEF. For a flat run, read the top's SPEF once
+and the slice's once for each instance (``read_spef -path u_sliceN``).
+
+The SDCs take their budgets from the mean clock arrival at each level's
+registers through ``at_mean_arrival``, which the sign-off command's SDC
+helper provides. A chip flow without that helper must define the procedure.
+
+The kit ships no layout for ``fakeram7_256x34`` (the top's two descriptor
+SRAMs) or ``fakeram_256x64`` (32 slot SRAMs in each slice). They are empty
+cells in the merged GDS, and the chip team must merge their layouts by cell
+name before DRC and LVS. The GDS records the time of its merge, so its
+checksum changes each time it is written.

@@ -533,3 +533,102 @@ and what it decided.
      - 13,287
      - 75.0%
      - :doc:`vor_top_port_skew`
+   * - top-e9
+     - vor_top
+     - routed (stopped in the ECO)
+     - +6.0
+     - 0
+     - +5.7 / not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - :doc:`vor_budget_second` (not adopted)
+   * - top-e10
+     - vor_top
+     - routed ECO
+     - +2.1
+     - 0
+     - +7.9 / +4.2
+     - not kept
+     - not kept
+     - 13,324
+     - 75.0%
+     - :doc:`vor_budget_second`
+   * - slice-e2
+     - vor_slice
+     - routed ECO
+     - -0.6
+     - -0.9
+     - +18.7 / -0.7
+     - not kept
+     - not kept
+     - 6,676
+     - 65.2%
+     - :doc:`vor_budget_second` (not adopted)
+   * - top-e11
+     - vor_top
+     - routed ECO
+     - +3.1
+     - 0
+     - not kept / +5.1
+     - not kept
+     - not kept
+     - 13,466
+     - not kept
+     - :doc:`vor_budget_second` (not adopted)
+   * - slice-e3
+     - vor_slice
+     - routed ECO
+     - -3.7
+     - -4.6
+     - +18.7 / +0.7
+     - not kept
+     - not kept
+     - 6,676
+     - not kept
+     - :doc:`vor_budget_second` (not adopted)
+   * - slice-e4
+     - vor_slice
+     - routed ECO
+     - +2.5
+     - 0
+     - +18.4 / +3.8
+     - 0
+     - 0
+     - 7,335
+     - 66.6%
+     - :doc:`vor_budget_second`
+   * - top-e12
+     - vor_top
+     - routed (stopped in the ECO)
+     - +0.5
+     - 0
+     - +10.9 / not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - :doc:`vor_budget_second` (not adopted)
+   * - top-e13
+     - vor_top
+     - routed ECO
+     - -8.1
+     - -228.5
+     - +12.4 / +5.1
+     - not kept
+     - not kept
+     - 13,676
+     - not kept
+     - :doc:`vor_top_port_skew` (not adopted)
+   * - top-e14
+     - vor_top
+     - routed ECO
+     - +1.3
+     - 0
+     - +12.4 / +5.1
+     - 0
+     - 0
+     - 13,630
+     - 75.1%
+     - :doc:`vor_budget_second`, :doc:`vor_top_port_skew`

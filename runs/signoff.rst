@@ -39,6 +39,11 @@ which the command writes.
      - SIGNOFF FAIL (28 passed)
      - clocks (one port register 0.8 ps over its skew limit at SS), and
        record (the open item that stood for this run)
+   * - slice run under the second set, 2026-12-22
+     - vor_slice, run slice-e4
+     - commit a6ddda7
+     - SIGNOFF FAIL (27 passed)
+     - gatesim (the bench's lone slice in the write-priority test)
 
 Slice
 -----
@@ -91,6 +96,51 @@ and its 12 rules that stock blocks break too; LVS traced metal and vias to
 the cells' pins without extracting devices; the SRAMs have typical timing
 views only. The slice's surviving mutants are explained in *Testbench of
 the repacker*.
+
+Slice under the second budget set
+---------------------------------
+
+Started with ``--record`` at ``-j 8`` on the layout of run slice-e4 at
+03:06 on 2026-12-22, at commit ``a6ddda7``, beside the top's
+``--only slack,electrical`` run and a CI run in a clean clone. It took 36
+minutes.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 315 s
+   PASS  bench        15 of 15 items passed, 1129 s
+         note: tested through a level above, as vor_tb.lone, vor_tb.dut.u_slice0, vor_tb.dut.u_slice1, vor_tb.dut.u_slice2, vor_tb.dut.u_slice3
+   FAIL  gatesim      22 of 24 items passed, 1639 s
+         fail synth/test=set_busy: fails from seed1, seed2, seed3, ones: BENCH FAIL at cycle 438: beat 0 of slot 0x020 of the lone slice has 12 wrong components
+         fail final/test=set_busy: fails from seed1, seed2, seed3, ones: BENCH FAIL at cycle 438: beat 0 of slot 0x020 of the lone slice has 12 wrong components
+   PASS  ir           2 of 2 items passed, 1877 s
+         drop/VDD: 0.27214 % (at most 0.6), 1.9 mV
+         drop/VSS: 0.27929 % (at most 0.6), 1.96 mV
+   PASS  drc          3 of 3 items passed, 2020 s
+         note: the deck ran on 97 of the die's 483 windows; --seed draws others
+         note: 54339 markers lie in 12 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 2030 s
+         all: 30 of 30 caught; control: 20 of 20 caught
+   PASS  clocks       10 of 10 items passed, 2148 s
+         port_skew/func/SS/clk: 0.010792 ns (at most 0.033335); 0 of 2088 port registers over
+   figures: synth_cells=26983 cell_area_um2=7334.6 power_mw=170.07 setup_slack_ns=0.003705 hold_slack_ns=0.0046
+   SIGNOFF FAIL vor_slice (not signed off): 27 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check of the level passed, among them lock, placement, size,
+structure, grid, design, crossings, equiv, parasitics, electrical, corners,
+lvs, macros, rtl, routing, coverage, power, exceptions, constrained, sdc and
+goals. The failure is the testbench's: the ``lone`` slice that the
+write-priority part of ``set_busy`` drives at its own ports (*Testbench of
+the repacker*) reads back wrong data in the gate-level runs of both the
+synthesized and the routed netlist, while the four slices inside the top
+pass in the same runs, and the RTL run passes. The cause is open. The run
+draws its mutants on the RTL, where the test kills all four of the write
+queue's wait counter (30 of 30 and 20 of 20).
+
+Not judged by this run: the drc deck ran on a sample of 97 windows of 483,
+and its 12 rules that stock blocks break too; LVS traced metal and vias to
+the cells' pins without extracting devices; the SRAMs have typical timing
+views only.
 
 First top run
 -------------

@@ -81,3 +81,66 @@ its verdict. The other checks of the whole run (ir, drc, lvs, routing and
 the rest) have not run on top-e8 either; its ECO added or resized 40 cells
 and routed 69 nets again, where that of top-e6 touched 38 and 64. The setup groups' margin of 0.9 ps is thin; a next step is to look
 at the cloned gates above groups 1 and 3, which the builder placed.
+
+At its cause, in the clock tree stage
+-------------------------------------
+
+Runs top-e10 to top-e14. The cause lies in the tree stage. The gate copies
+moved to the leaves are slower than the leaf buffers they replace, and the
+builder does not balance them. Nor does it balance the gates that it clones
+(ICGx1 copies of the RTL's gates), which left setup groups 1 and 3 at 32 ps.
+The tree stage now ends with a balancing step on the port registers, the
+registers that capture from an input port or launch to an output port
+(``scan_en`` aside). Every port register beyond 24 ps of the mean at SS is
+taken, latest and earliest first. For a late one, each of the three cells
+above it is tried one step stronger along its ladder (BUFx2 to BUFx12f,
+ICGx1 to ICGx8DC), and the step that brings the register earliest is kept.
+An early one has its leaf driver one step weaker, if that brings it later.
+Each level's clock report now gives the latest and earliest port register
+at each corner, which is how the figures below were read.
+
+.. list-table:: Port registers against the mean, from the flow's clock reports (ps)
+   :header-rows: 1
+
+   * - Run
+     - After the tree, SS
+     - Routed ECO, SS
+     - Routed ECO, TT
+     - Routed ECO, FF
+   * - top-e10
+     - +21.3 / -19.7
+     - +22.1 / -29.7
+     - +14.8 / -16.2
+     - +10.6 / -12.4
+   * - top-e11
+     - not kept
+     - +25.3 / -33.2
+     - +18.4 / -18.2
+     - +13.9 / -10.9
+   * - top-e13
+     - +23.7 / -3.6
+     - +41.9 / -17.9
+     - +34.8 / -10.9
+     - +29.8 / -9.6
+   * - top-e14
+     - +23.7 / -3.6
+     - +26.4 / -15.3
+     - +20.2 / -8.5
+     - +16.2 / -7.3
+
+In top-e11 a register of the descriptor queue's write buffer moved from
+-7.0 ps after the tree to -33.2 ps once routed. The ECO then got the same
+balancing step on the extracted wires (top-e12 and top-e13), and sized the
+slices' leaf buffers there as well. In top-e13 that moved the setup groups'
+registers from +26.5 to +41.9 ps at SS: a resized cell has every net on it
+routed again, and the input net of a slice's leaf is a shared branch of the
+tree. The ECO therefore changes no clock cell (top-e14), and the run's
+routed port registers stand 6.9 ps inside the limit at SS. The one-trunk
+ECO of top-e8 is gone, since the tree stage no longer needs it.
+
+The slice's flow report, on its 7_eco layout of run slice-e4, gives +7.4 /
+-10.1 ps at SS, +6.4 / -7.4 ps at TT and +6.9 / -7.1 ps at FF.
+
+Not done: sign-off's clocks check reads these registers in its own timing
+audit, which only a whole run makes. The flow reads an arrival some 2 ps
+apart from sign-off, as it did for ``su_rec`` on top-e6.
