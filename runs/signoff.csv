@@ -2,18 +2,18 @@ name,figure,value
 vor_slice,bench_descriptor_to_setup_cycles,17
 vor_slice,bench_pair_strip_triangles_per_cycle,1
 vor_slice,bench_strip_triangles_per_cycle,1
-vor_slice,cell_area_um2,6748.76
+vor_slice,cell_area_um2,7334.56
 vor_slice,core_area_um2,44722.8
 vor_slice,die_area_um2,46569.4
 vor_slice,excepted_endpoints,0
 vor_slice,exceptions,2
-vor_slice,hold_slack_ns,0.002879
+vor_slice,hold_slack_ns,0.0046
 vor_slice,period_ns,0.6667
-vor_slice,power_mw,168.461
-vor_slice,setup_slack_ns,0.059486
-vor_slice,synth_cells,26990
+vor_slice,power_mw,170.073
+vor_slice,setup_slack_ns,0.003705
+vor_slice,synth_cells,26983
 vor_slice,timed_endpoints,43152
-vor_slice,wire_length_um,557437
+vor_slice,wire_length_um,539074
 vor_top,bench_descriptor_to_setup_cycles,17
 vor_top,bench_pair_strip_triangles_per_cycle,1
 vor_top,bench_strip_triangles_per_cycle,1

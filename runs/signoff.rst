@@ -44,6 +44,11 @@ which the command writes.
      - commit a6ddda7
      - SIGNOFF FAIL (27 passed)
      - gatesim (the bench's lone slice in the write-priority test)
+   * - slice run under the second set, again, 2026-12-22
+     - vor_slice, run slice-e4
+     - commit fa559bc
+     - SIGNOFF PASS (28 passed)
+     - none
 
 Slice
 -----
@@ -141,6 +146,37 @@ Not judged by this run: the drc deck ran on a sample of 97 windows of 483,
 and its 12 rules that stock blocks break too; LVS traced metal and vias to
 the cells' pins without extracting devices; the SRAMs have typical timing
 views only.
+
+The same layout was judged again at commit ``fa559bc``, whose bench
+compares only the components that were written. Started with ``--record``
+at ``-j 6`` at 04:18, beside the top's whole run and the drc draws below, it
+took 60 minutes:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 3076 s
+   PASS  gatesim      24 of 24 items passed, 3293 s
+   PASS  ir           2 of 2 items passed, 3332 s
+         drop/VDD: 0.27214 % (at most 0.6), 1.9 mV
+         drop/VSS: 0.27929 % (at most 0.6), 1.96 mV
+   PASS  drc          3 of 3 items passed, 3562 s
+         note: the deck ran on 97 of the die's 483 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 3565 s
+         all: 30 of 30 caught; control: 20 of 20 caught
+   PASS  clocks       10 of 10 items passed, 3226 s
+         port_skew/func/SS/clk: 0.010792 ns (at most 0.033335); 0 of 2088 port registers over
+   figures: synth_cells=26983 cell_area_um2=7334.6 power_mw=170.07 setup_slack_ns=0.003705 hold_slack_ns=0.0046
+   SIGNOFF PASS vor_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The other 21 checks passed as in the run before. ``signoff.csv`` holds this
+run's figures.
+
+Two more draws of the drc deck ran on the same layout, ``signoff run
+signoff/vor_slice.toml --only drc --seed 2`` and ``--seed 3``, each with its
+own output folder and at ``-j 4``. Both passed with no violation on 97
+windows each (26 and 30 minutes beside the other runs). Counted by the
+extent of each window's M2 shapes, the three draws covered about 179 of the
+die's 483 windows; the other 304 have not been checked by the deck.
 
 First top run
 -------------
