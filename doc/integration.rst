@@ -2,9 +2,11 @@ Integration notes
 =================
 
 These notes are for the chip team that places Caorle-VOR. The block is
-``vor_top``, a hard macro about 1,000 x 300 um with four hardened slices
-inside, and it is delivered as GDS, LEF, Liberty for the slow, typical and
-fast corners, the routed netlist, SPEF and the constraints of both modes.
+``vor_top``, a hard macro of 872.856 x 311.850 um with four hardened slices
+(209.574 x 222.210 um each) in a row along its north edge, and it is
+delivered as GDS, LEF, Liberty for the slow, typical and fast corners, the
+routed netlist, SPEF and the constraints of both modes (*Hand-off views*
+below).
 
 Placement and pins
 ------------------
@@ -50,8 +52,11 @@ Power
 -----
 
 The block takes one supply, VDD and VSS. Of the 3% of static drop allowed per
-rail, 0.6% is the slices' and 2.4% the top's, with the bumps at a pitch of 50
-um or less over the block.
+rail, 0.6% is the slices' and 2.4% the top's. The drop runs assumed flip-chip
+bumps over the block, VDD and VSS alternating at a pitch of 40 um with 16 um
+pads, each feeding the M9 straps of its net under its pad. On the final
+layouts they read 0.27% / 0.28% in a slice (VDD / VSS) and 1.91% / 2.02% in
+the top, with each slice at the 170.1 mW of its own workload run.
 
 Hand-off views
 --------------
