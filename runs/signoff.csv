@@ -17,16 +17,16 @@ vor_slice,wire_length_um,539074
 vor_top,bench_descriptor_to_setup_cycles,17
 vor_top,bench_pair_strip_triangles_per_cycle,1
 vor_top,bench_strip_triangles_per_cycle,1
-vor_top,cell_area_um2,13286.8
+vor_top,cell_area_um2,13630.3
 vor_top,core_area_um2,267101
 vor_top,die_area_um2,272200
-vor_top,excepted_endpoints,1520
+vor_top,excepted_endpoints,1504
 vor_top,exceptions,11
-vor_top,hold_slack_ns,0.002505
+vor_top,hold_slack_ns,0.00329
 vor_top,max_delays_ns,0.6667
 vor_top,period_ns,0.6667
-vor_top,power_mw,727.758
-vor_top,setup_slack_ns,0.013275
+vor_top,power_mw,739.722
+vor_top,setup_slack_ns,0.000323
 vor_top,synth_cells,38039
-vor_top,timed_endpoints,99992
-vor_top,wire_length_um,1.10632e+06
+vor_top,timed_endpoints,99968
+vor_top,wire_length_um,1.14186e+06

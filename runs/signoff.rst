@@ -49,6 +49,12 @@ which the command writes.
      - commit fa559bc
      - SIGNOFF PASS (28 passed)
      - none
+   * - fourth top run, 2026-12-22
+     - vor_top, run top-e14
+     - commit 2f20785, in a worktree of its own
+     - SIGNOFF FAIL (26 passed)
+     - gatesim and levels, both from the bench's read-back fault that
+       commit fa559bc fixed
 
 Slice
 -----
@@ -177,6 +183,62 @@ own output folder and at ``-j 4``. Both passed with no violation on 97
 windows each (26 and 30 minutes beside the other runs). Counted by the
 extent of each window's M2 shapes, the three draws covered about 179 of the
 die's 483 windows; the other 304 have not been checked by the deck.
+
+Top under the second budget set
+-------------------------------
+
+Started with ``--record`` at ``-j 12`` on the layout of run top-e14 at
+03:37 on 2026-12-22, at commit ``2f20785`` in a git worktree of its own, so
+that the bench could be mended in the main tree while it ran. It took 3 h
+4 min (the timing audit from 03:51 to 06:45), with the slice's runs and a
+CI run beside it for the first 100 minutes.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 902 s
+   FAIL  gatesim      22 of 24 items passed, 982 s
+           fail synth/test=set_busy: fails from seed1, seed2, seed3, ones: BENCH FAIL at cycle 438: beat 0 of slot 0x020 of the lone slice has 12 wrong components
+           fail final/test=set_busy: fails from seed1, seed2, seed3, ones: BENCH FAIL at cycle 438: beat 0 of slot 0x020 of the lone slice has 12 wrong components
+   PASS  mutants      2 of 2 items passed, 1225 s
+   PASS  ir           2 of 2 items passed, 2347 s
+   PASS  drc          3 of 3 items passed, 5800 s
+           note: the deck ran on 564 of the die's 2816 windows; --seed draws others
+   PASS  clocks       16 of 16 items passed, 11016 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail vor_slice: build/signoff/vor_slice/report.json says FAIL
+         port_skew/func/SS/clk: 0.025146 ns (at most 0.033335), u_merger.setup_group[3].data_part[56]$_DFF_P_/CLK at 0.5673, mean 0.5422; 0 of 1670 port registers over
+         port_skew/func/TT/clk: 0.018514 ns (at most 0.033335), u_merger.setup_group[3].data_part[56]$_DFF_P_/CLK at 0.4251, mean 0.4066; 0 of 1670 port registers over
+         port_skew/func/FF/clk: 0.01451 ns (at most 0.033335), u_merger.setup_group[3].data_part[56]$_DFF_P_/CLK at 0.3439, mean 0.3294; 0 of 1670 port registers over
+         drop/VDD: 1.9101 % (at most 2.4), 13.4 mV at u_slice1 (326.547, 193.394)
+         drop/VSS: 2.0229 % (at most 2.4), 14.2 mV at u_slice1 (326.547, 193.01)
+         mutants all: 100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)
+         mutants control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   figures: bench_strip_triangles_per_cycle=1 bench_pair_strip_triangles_per_cycle=1 bench_descriptor_to_setup_cycles=17 synth_cells=38039 die_area_um2=2.722e+05 core_area_um2=2.671e+05 cell_area_um2=13630 wire_length_um=1.1419e+06 power_mw=739.72 period_ns=0.6667 setup_slack_ns=0.000323 hold_slack_ns=0.00329 timed_endpoints=99968 exceptions=11 excepted_endpoints=1504 max_delays_ns=0.6667
+   SIGNOFF FAIL vor_top (not signed off): 26 passed; failed: gatesim, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The other 21 checks passed: size, structure, design, placement, crossings,
+equiv, bench, grid, coverage, rtl, parasitics, electrical, corners, macros,
+power, lvs, routing, exceptions, constrained, sdc and goals. The clocks check
+passed at every corner: the latest port register lies 25.1 ps after the
+mean at SS, 18.5 ps at TT and 14.5 ps at FF, against 33.3 ps, where the
+third top run had failed at 34.1 ps.
+
+Both failures come from the bench's read-back fault in the write-priority
+test (*Testbench of the repacker*), which commit ``fa559bc`` fixed after this
+run had started. gatesim failed on it directly. levels failed because it
+read the slice's report while that held the slice's first run under the
+second set, which had failed on the same fault; the slice's run at
+``fa559bc`` passed at 05:17. With the fixed bench, ``signoff run
+signoff/vor_top.toml --only bench,gatesim`` passed (16 of 16 and 24 of 24
+items). The lock check had nothing to compare in the worktree, since the
+locked limits lie outside it; the limits are the same files as in the main
+tree, where every other run compares them.
+
+Not judged by this run: the drc deck ran on a sample of 564 of 2,816
+windows, and no further draw has been run at the top; LVS traced metal and
+vias without extracting devices; the top is timed by the slices' Liberty
+views, and the SRAMs have typical views only. Setup keeps +0.3 ps at SS, on a
+path from the return pipe of side 0 to a merger setup group inside the top.
 
 First top run
 -------------
