@@ -30,6 +30,43 @@ time; each is synchronized inside, and each must stay low for at least eight
 cycles of its clock while that clock runs. The core leaves reset four ``clk``
 edges after ``rst_n`` rises, and its ports stay closed until then.
 
+The clock tree of ``clk`` starts at the port and fans out inside the block.
+The flow's clock report of the final stage (run top-e14) gives, from the
+``clk`` port to the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Port to the tree's root
+     - Mean register arrival, top
+     - Mean register arrival, slice alone
+     - Port registers from the top's mean
+   * - SS 0.63 V 100 C
+     - 22.3 ps
+     - 540.8 ps
+     - 275.4 ps
+     - +26.4 / -15.3 ps
+   * - TT 0.70 V 25 C
+     - 16.4 ps
+     - 403.7 ps
+     - 210.1 ps
+     - +20.2 / -8.5 ps
+   * - FF 0.77 V 0 C
+     - 13.1 ps
+     - 325.8 ps
+     - 173.4 ps
+     - +16.2 / -7.3 ps
+
+The slice's figures are from its own run slice-e4. Inside the top a slice's
+registers sit within -4.0 to +10.5 ps of the top's mean at SS (flat timing,
+*Slice port budgets*). The port registers are the registers behind the
+top's ports, 1,712 of them; their window is the one that sign-off's clocks
+check judges. ``pclk`` reaches its registers 213 to 254 ps after its port at
+SS. The chip's own clock tree should treat the block's ``clk`` pin as a sink
+with about 541 ps of insertion at SS; the Liberty views carry that latency
+in their arcs.
+
 Timing at the boundary
 ----------------------
 
@@ -45,7 +82,11 @@ Scan
 In scan shift ``scan_en`` is high and both clocks run at 200 MHz. The chains
 are listed in the interface specification: the top's own chains come first,
 then each slice's chains in slice order. Every chain holds flops of one clock
-only and at most 800 flops. The scan flops of ASAP7 have only an inverted
+only and at most 800 flops. On the final layouts the top has 96 chains over
+58,119 scan flops (its own 21,447 and the slices' 4 x 9,168), 60 to 690 flops
+long, and each slice 16 chains of 573. The project's shift simulation of the
+routed netlists flushed every chain, in 754 cycles at the top and 637 in a
+slice (``make ci`` at commit 8753dc0). The scan flops of ASAP7 have only an inverted
 output, so a chain inverts the data once per flop.
 
 Power

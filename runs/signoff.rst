@@ -55,6 +55,16 @@ which the command writes.
      - SIGNOFF FAIL (26 passed)
      - gatesim and levels, both from the bench's read-back fault that
        commit fa559bc fixed
+   * - slice run on a new machine, 2026-12-22
+     - vor_slice, run slice-e4, rebuilt from a clean build folder
+     - commit 8753dc0
+     - SIGNOFF PASS (28 passed)
+     - none
+   * - fifth top run, 2026-12-22
+     - vor_top, run top-e14, rebuilt from a clean build folder
+     - commit 8753dc0
+     - SIGNOFF PASS (29 passed)
+     - none
 
 Slice
 -----
@@ -183,6 +193,58 @@ own output folder and at ``-j 4``. Both passed with no violation on 97
 windows each (26 and 30 minutes beside the other runs). Counted by the
 extent of each window's M2 shapes, the three draws covered about 179 of the
 die's 483 windows; the other 304 have not been checked by the deck.
+
+Both levels signed off
+----------------------
+
+The build folder was empty on this machine, so ``make ci`` at commit
+``8753dc0`` first rebuilt both levels from the RTL (13 min 12 s). The
+routed ECO layouts came out with the same DEFs as runs slice-e4 and top-e14
+(SHA-256 starting ``a48c0aa7f3ce5b7b`` and ``af292ce885349304``). Then
+``signoff run -j 14 --record`` ran on the slice (13 min 32 s) and, after it,
+on the top (74 min 15 s), both from the main tree, each alone on the
+machine. The levels check read the slice's report of the run just before.
+
+.. code-block:: text
+
+   SIGNOFF PASS vor_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   PASS  slack        36 of 36 items passed, 330 s
+   PASS  gatesim      24 of 24 items passed, 381 s
+   PASS  power        4 of 4 items passed, 534 s
+   PASS  mutants      2 of 2 items passed, 573 s
+   PASS  lvs          7 of 7 items passed, 710 s
+   PASS  ir           2 of 2 items passed, 1025 s
+   PASS  drc          3 of 3 items passed, 1792 s
+           note: the deck ran on 564 of the die's 2816 windows; --seed draws others
+   PASS  clocks       16 of 16 items passed, 4442 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... power_mw=739.72 period_ns=0.6667 setup_slack_ns=0.000323 hold_slack_ns=0.00329 timed_endpoints=99968 exceptions=11 excepted_endpoints=1504 max_delays_ns=0.6667
+   SIGNOFF PASS vor_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+From the top's report (report.json, items):
+
+.. code-block:: text
+
+   setup/func/SS 0.000323 ns, side[0].u_return_pipe.beat_data[223]$_DFF_P_/QN to u_merger.setup_group[11].data_part[31]$_DFF_P_/D
+   hold/func/FF 0.00329 ns, sm3_wr_data[424] to u_slice3/sm_wr_data[424]
+   port_skew/func/SS/clk 0.025146 ns (at most 0.033335); 0 of 1670 port registers over
+   port_skew/func/TT/clk 0.018514 ns; port_skew/func/FF/clk 0.01451 ns
+   drop/VDD 1.9101 % (at most 2.4); drop/VSS 2.0229 % (at most 2.4)
+   mutants all 30 of 30 caught; control 18 of 20 caught
+   power total 739.7 mW on the run test=workload, mode func, corner TT
+
+Every figure equals the fourth top run's, on the same layout, and the two
+checks that had failed there, gatesim and levels, pass. The open item
+``top_whole_run`` was taken off ``signoff/pending``, which is now empty.
+
+Not judged by this run: the drc deck ran on the same sample of 564 of 2,816
+windows, and no further draw has been run at the top; LVS traced metal and
+vias without extracting devices; the top is timed by the slices' Liberty
+views, and the descriptor SRAMs have typical views only, so paths through
+them and their power are estimates. Setup keeps +0.3 ps at SS inside the
+top, and hold +3.3 ps at FF on an input into slice 3: both pass with almost
+no margin.
 
 Top under the second budget set
 -------------------------------
