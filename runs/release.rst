@@ -1,11 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``5993a88``, tagged ``v1.0``. It was made on
-2026-12-22 from a clean clone of that commit, placed beside the main
-checkout so that sign-off's lock check could compare the locked limits, with
-``build`` linked to an empty folder. The steps ran one after the other, each
-alone on the machine's 15 cores:
+Release 1.0 is commit ``5993a88`` (*Caorle-VOR*, section *Releases*). It
+was made on 2026-12-22 from a clean clone of that commit, placed beside the
+main checkout so that sign-off's lock check could compare the locked limits,
+with ``build`` linked to an empty folder. The steps ran one after the other,
+each alone on the machine's 15 cores:
 
 .. list-table::
    :header-rows: 1
