@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was read against the requirements by engineers who had no part in
-it, working concrete cases through it. Each fault below was shown with a
-failing case. The plan carries every fix, and a row stays open until the test
-or run named in it passes. Every row is now closed by the release run of
-commit ``5993a88`` (*Release 1.0*) or by the model checks on that commit.
+The plan was checked against the requirements by working concrete cases
+through it. Each fault below was shown with a failing case. The plan carries
+every fix, and a row stays open until the test or run named in it passes.
+Every row is now closed by the release run of commit ``5993a88`` (*Release
+1.0*) or by the model checks on that commit.
 
 First review
 ------------
