@@ -32,16 +32,36 @@ Levels
 
    * - Level
      - Instances
-     - Planned cells
+     - Die
+     - Synthesized cells
+     - Placed cells
      - Macros
    * - ``vor_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 70,000 each (42,000 with one set)
+     - 209.574 x 222.210 um
+     - 26,983 each
+     - 49,246 each
      - 32 ``fakeram_256x64`` (16.72 x 42 um)
    * - ``vor_top``
      - one
-     - 30,000 of its own
+     - 872.856 x 311.850 um
+     - 38,039 of its own
+     - 81,243 of its own, 278,227 with the slices
      - 2 ``fakeram7_256x34`` (8.93 x 42 um)
+
+The figures are those of release 1.0. The synthesized count is the sign-off
+command's count of the synthesized netlist, recorded by the whole sign-off
+runs of layouts slice-e4 and top-e14 (*Sign-off runs*), whose figures the
+release run repeated. The placed count is that of the routed layouts in the
+release run (*Release 1.0*, section *Figures*), with taps, fillers and decaps
+left out. It is larger because placement, the clock tree and hold repair add
+buffers (*Slice hold repair*, in the runs).
+
+The plan estimated 70,000 cells a slice, or 42,000 with one set. The first
+synthesis gave about 26,400, because the logic between the 9,168 flops of a
+slice is thin: a rotation is two levels of 4-to-1 selects, and the set and
+half select is one level (*Slice size and the number of slot sets*, in the
+runs).
 
 ``NUM_SETS`` in the package ``vor_pkg`` is the number of slot sets per slice.
 It is 2 in the plan and may be 1, which halves the slot storage and lets
@@ -248,17 +268,19 @@ is fixed at RTL freeze.
 Floorplan
 ---------
 
-The die is a wide rectangle of about 1,000 x 300 um. The four slices sit in a
-row along the north edge, 10 um apart, below a 5 um strip of the top's rows
-that holds the port buffers of the SM and ``so_in`` ports. Slices 0 and 1 are
-placed R0 and slices 2 and 3 MY, so that each slice's request and return pins,
-in the east half of its south edge, face the centre. The band below, about 80
-um high, holds the descriptor queue at its west end beside the APB and
-descriptor pins, the reuse filter, arbiter and merger at the centre above the
-setup pins, the request and return pipeline flops beside each slice, and the
-``so_out`` flops at the south edge under each slice.
+The die is 872.856 x 311.850 um. The four slices sit in a row along the north
+edge, 10 um apart, below a 5 um strip of the top's rows that holds the port
+buffers of the SM and ``so_in`` ports. Slices 0 and 1 are placed R0 and slices
+2 and 3 MY, so that each slice's request and return pins, in the east half of
+its south edge, face the centre. The band below, about 80 um high, holds the
+descriptor queue at its west end beside the APB and descriptor pins, the reuse
+filter, arbiter and merger at the centre above the setup pins, the request and
+return pipeline flops beside each slice, and the ``so_out`` flops at the south
+edge under each slice. A margin of 2.16 um runs all round. The plan drew the
+die at about 1,000 x 300 um around slices of about 240 x 212 um, and the die
+took its size from the slices' final outline.
 
-A slice is about 240 x 212 um. Its 32 macros stand in eight columns of four.
+A slice is 209.574 x 222.210 um. Its 32 macros stand in eight columns of four.
 Columns are paired, the west column of a pair mirrored so that its pins face
 its partner's, and each pair shares a 12 um pin channel that holds its banks'
 write, address and capture flops. A pair holds four banks of both sets, each
@@ -269,13 +291,18 @@ pairs take the second rotator stage. The feedthrough crosses on M5 over the
 macros with its flop in the north band, and M5 and M6 over the macros carry
 the rotator's crossing wires.
 
-Utilization is cell area plus macro area over the core, taken at the
-floorplan from the scan-inserted netlist, and the target is 62% for the
-slice. The macros alone are 32 x 702.2 = 22,470 um2. At the planned 70,000
-cells of about 0.13 um2 a slice holds about 9,100 um2 of cells, so 62% gives a
-core of about 51,000 um2, which is the 240 x 212 um outline. The routed figure
-is a few points higher, because each SRAM input needs about 50 ps of hold
-delay at every corner and repair adds buffers.
+Utilization is cell area plus macro area over the core, taken at the floorplan
+from the scan-inserted netlist, and the target is 62% for the slice. The
+macros alone are 32 x 702.2 = 22,470 um2, and the slice's cells take 5,242 um2
+at the floorplan of release 1.0, so 62% gives a core of about 44,700 um2. The
+floorplan's core is 205.254 x 217.890 um (44,723 um2), and a 2.16 um margin
+all round makes the die 209.574 x 222.210 um. The plan had counted 70,000
+cells of about 0.13 um2, about 9,100 um2, for a core of about 51,000 um2 and
+an outline of about 240 x 212 um. The core shrank with the cell count, and the
+outline was taken at the floorplan of the frozen RTL (*Caorle-VOR*, section
+*RTL freeze*). The routed figure is a few points higher (66.6% in the release
+run), because each SRAM input needs about 50 ps of hold delay at every corner
+and repair adds buffers.
 
 Clock and power
 ---------------
