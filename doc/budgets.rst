@@ -646,7 +646,12 @@ because both levels are now routed and extracted and the margin no longer
 stands for the top's routing. Each delay is rounded outward to 5 ps and never
 lies inside the first set, so the first set's group delays remain the least.
 ``make flat`` writes the set from any passing run, and ``make budget`` copies
-it into the constraints.
+it into the constraints. The generator names its commit in the set's header,
+and it refuses to write the set from a tree with uncommitted changes, before
+it reads any session. Untracked files count as changes, because the flow takes
+RTL by wildcard, while ignored ones such as ``build`` do not. On such a tree
+``make flat`` stops with a ``budget set refused`` line that names the changed
+files, and the changes must be committed first.
 
 The set was derived from the flat timing of runs slice-e1 and top-e10 at
 commit ``0719a92`` with the flow changes of ``4227aa5`` in the working tree.
