@@ -21,7 +21,7 @@ LEVELS := vor_slice vor_top
 ci:
 	$(MAKE) --no-print-directory -j 3 ci-checks bench ci-layout
 
-ci-checks: targets-selftest slack-selftest xcheck xcheck-selftest
+ci-checks: targets-selftest slack-selftest budget-selftest xcheck xcheck-selftest
 	python3 model/vor_model.py
 
 # testbench, mutants and coverage on the RTL, at both levels

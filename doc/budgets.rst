@@ -651,7 +651,9 @@ and it refuses to write the set from a tree with uncommitted changes, before
 it reads any session. Untracked files count as changes, because the flow takes
 RTL by wildcard, while ignored ones such as ``build`` do not. On such a tree
 ``make flat`` stops with a ``budget set refused`` line that names the changed
-files, and the changes must be committed first.
+files, and the changes must be committed first. ``make budget-selftest``,
+which CI runs, shows the refusal in a clone under ``build`` with one tracked
+file touched.
 
 The set was derived from the flat timing of runs slice-e1 and top-e10 at
 commit ``0719a92`` with the flow changes of ``4227aa5`` in the working tree.

@@ -1,7 +1,7 @@
 # Flat timing of the top with its four slices as netlists, on the variables
 # of mk/flow.mk and tools/tools.mk
 
-.PHONY: flat flat-clean flat-force budget
+.PHONY: flat flat-clean flat-force budget budget-selftest
 
 FLAT_DIR := $(BUILD_ROOT)/flat
 
@@ -94,3 +94,32 @@ flat-clean:
 # into the slice's constraints by hand: make budget, then rebuild the slice.
 budget: flat
 	cp $(FLAT_DIR)/vor_slice.budget.sdc constraints/vor_slice.budget.sdc
+
+# The generator must refuse to write the set from a tree with uncommitted
+# changes. It runs in a clone under build/ with no sessions to read: clean,
+# it must pass the tree check and stop at the first missing session, and with
+# one tracked file touched it must refuse and leave the table in place.
+BUDGET_SELFTEST_DIR := $(BUILD_ROOT)/budget_selftest
+BUDGET_SELFTEST_RUN = cd $(BUDGET_SELFTEST_DIR)/tree && python3 $(CURDIR)/scripts/flat_report.py --dir ../flat \
+  --sessions flat.slow.func --commit selftest --setup-margin 10 --hold-margin 5 --table ../flat/flat_timing.tsv \
+  --summary ../flat/flat_timing.txt --budget-sdc ../flat/vor_slice.budget.sdc
+
+budget-selftest:
+	@rm -rf $(BUDGET_SELFTEST_DIR) && mkdir -p $(BUDGET_SELFTEST_DIR)/flat
+	@git clone -q . $(BUDGET_SELFTEST_DIR)/tree
+
+	@if ($(BUDGET_SELFTEST_RUN)) > $(BUDGET_SELFTEST_DIR)/clean.log 2>&1; then \
+	  echo "budget self-test: the generator passed with no sessions"; exit 1; fi
+	@if grep -q '^budget set refused' $(BUDGET_SELFTEST_DIR)/clean.log; then \
+	  cat $(BUDGET_SELFTEST_DIR)/clean.log; echo "budget self-test: a clean clone was refused"; exit 1; fi
+	@grep '^flat timing FAIL' $(BUDGET_SELFTEST_DIR)/clean.log
+
+	@echo >> $(BUDGET_SELFTEST_DIR)/tree/README.rst
+	@touch $(BUDGET_SELFTEST_DIR)/flat/flat_timing.tsv
+	@if ($(BUDGET_SELFTEST_RUN)) > $(BUDGET_SELFTEST_DIR)/dirty.log 2>&1; then \
+	  echo "budget self-test: the generator passed on a tree with changes"; exit 1; fi
+	@grep '^budget set refused' $(BUDGET_SELFTEST_DIR)/dirty.log || \
+	  { cat $(BUDGET_SELFTEST_DIR)/dirty.log; echo "budget self-test: no refusal in $(BUDGET_SELFTEST_DIR)/dirty.log"; exit 1; }
+	@test -e $(BUDGET_SELFTEST_DIR)/flat/flat_timing.tsv -a ! -e $(BUDGET_SELFTEST_DIR)/flat/vor_slice.budget.sdc || \
+	  { echo "budget self-test: the refused run touched its outputs"; exit 1; }
+	@echo "budget self-test: refused as it must"
