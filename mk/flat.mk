@@ -1,7 +1,7 @@
 # Flat timing of the top with its four slices as netlists, on the variables
 # of mk/flow.mk and tools/tools.mk
 
-.PHONY: flat flat-clean flat-force budget budget-selftest
+.PHONY: flat flat-clean flat-force budget budget-compare budget-selftest
 
 FLAT_DIR := $(BUILD_ROOT)/flat
 
@@ -94,6 +94,22 @@ flat-clean:
 # into the slice's constraints by hand: make budget, then rebuild the slice.
 budget: flat
 	cp $(FLAT_DIR)/vor_slice.budget.sdc constraints/vor_slice.budget.sdc
+
+# The set regenerated from the layouts in build/, compared line by line with
+# the committed one. The header's comment lines name the source and are left
+# out.
+budget-compare: flat
+	@grep -v '^#' constraints/vor_slice.budget.sdc > $(FLAT_DIR)/budget_committed.sdc
+	@grep -v '^#' $(FLAT_DIR)/vor_slice.budget.sdc > $(FLAT_DIR)/budget_regenerated.sdc
+	@head -1 $(FLAT_DIR)/vor_slice.budget.sdc
+	@if diff $(FLAT_DIR)/budget_committed.sdc $(FLAT_DIR)/budget_regenerated.sdc > $(FLAT_DIR)/budget_compare.diff; then \
+	  echo "budget sets identical apart from the header: $$(wc -l < $(FLAT_DIR)/budget_committed.sdc) lines"; \
+	else \
+	  cat $(FLAT_DIR)/budget_compare.diff; \
+	  echo "budget sets differ: $$(grep -c '^<' $(FLAT_DIR)/budget_compare.diff) lines of the committed set and" \
+	    "$$(grep -c '^>' $(FLAT_DIR)/budget_compare.diff) of the regenerated one are not in the other"; \
+	  exit 1; \
+	fi
 
 # The generator must refuse to write the set from a tree with uncommitted
 # changes. It runs in a clone under build/ with no sessions to read: clean,
