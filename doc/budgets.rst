@@ -645,13 +645,14 @@ setup and 5 ps on hold, smaller than the 20 and 10 ps of the earlier proposal,
 because both levels are now routed and extracted and the margin no longer
 stands for the top's routing. Each delay is rounded outward to 5 ps and never
 lies inside the first set, so the first set's group delays remain the least.
-``make flat`` writes the set from any passing run, and ``make budget`` copies
-it into the constraints. The generator names its commit in the set's header,
-and it refuses to write the set from a tree with uncommitted changes, before
-it reads any session. Untracked files count as changes, because the flow takes
-RTL by wildcard, while ignored ones such as ``build`` do not. On such a tree
-``make flat`` stops with a ``budget set refused`` line that names the changed
-files, and the changes must be committed first. ``make budget-selftest``,
+``make budget`` runs the flat timing with ``FLAT_BUDGET=1``, which writes the
+set from a passing run, and copies it into the constraints. A plain
+``make flat`` writes no set. The generator names its commit in the set's
+header, and it refuses to write the set from a tree with uncommitted changes,
+before it reads any session. Untracked files count as changes, because the
+flow takes RTL by wildcard, while ignored ones such as ``build`` do not. On
+such a tree ``make budget`` stops with a ``budget set refused`` line that
+names the changed files, and the changes must be committed first. ``make budget-selftest``,
 which CI runs, shows the refusal in a clone under ``build`` with one tracked
 file touched.
 
@@ -974,9 +975,8 @@ instead with the set that the release layouts give.
 tree whose ``build/vor_slice`` and ``build/vor_top`` held the layouts of
 release 1.0, rebuilt with routed DEFs whose SHA-256 starts
 ``a48c0aa7f3ce5b7b`` and ``af292ce885349304`` as in *Release 1.0*. It runs
-``make flat`` at its default stages, as
-``make flat FLAT_SLICE_STAGE=7_eco FLAT_TOP_STAGE=7_eco`` would, which writes
-the set to ``build/flat/vor_slice.budget.sdc``, and compares that file with
+the flat timing at its default stages (``7_eco`` at both levels) with
+``FLAT_BUDGET=1``, which writes the set to ``build/flat/vor_slice.budget.sdc``, and compares that file with
 the committed one line by line, the two header comment lines aside. The
 flat run took 59 s and passed with the figures given above for the second
 set (88 rows of 88, setup +1.3 ps at SS, hold +5.1 ps at FF). The sets

@@ -18,6 +18,10 @@ FLAT_TOP_NETLIST ?= $(call flat_netlist,vor_top,$(FLAT_TOP_STAGE))
 FLAT_SLICE_SPEF ?= $(FLAT_DIR)/vor_slice.$(FLAT_SLICE_STAGE).spef
 FLAT_TOP_SPEF ?= $(FLAT_DIR)/vor_top.$(FLAT_TOP_STAGE).spef
 
+# The second budget set is written only when FLAT_BUDGET is set, as the
+# budget targets do, and only from a tree without uncommitted changes.
+FLAT_BUDGET ?=
+
 # Margins kept on the second budget set, in ps. Both levels are routed and
 # extracted, so the margins cover only what moves between the slice's own
 # runs and the flat one.
@@ -60,7 +64,7 @@ FLAT_SUMMARIES := $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summ
 # going back to an older stage runs the sessions again.
 $(FLAT_DIR)/inputs.txt: flat-force
 	@mkdir -p $(@D)
-	@printf '%s\n' $(FLAT_INPUTS) 'margins $(FLAT_SETUP_MARGIN) $(FLAT_HOLD_MARGIN)' > $@.new
+	@printf '%s\n' $(FLAT_INPUTS) 'margins $(FLAT_SETUP_MARGIN) $(FLAT_HOLD_MARGIN)' 'budget set $(FLAT_BUDGET)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A static pattern, so that a missing input stops make instead of leaving
@@ -80,7 +84,7 @@ $(FLAT_DIR)/flat_timing.tsv: $(FLAT_SUMMARIES) $(FLAT_DIR)/inputs.txt scripts/fl
 	  --level vor_top=$(FLAT_TOP_STAGE),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF) \
 	  --commit "$$(git describe --always --dirty)" \
 	  --setup-margin $(FLAT_SETUP_MARGIN) --hold-margin $(FLAT_HOLD_MARGIN) \
-	  --table $@ --summary $(FLAT_DIR)/flat_timing.txt --budget-sdc $(FLAT_DIR)/vor_slice.budget.sdc
+	  --table $@ --summary $(FLAT_DIR)/flat_timing.txt $(if $(FLAT_BUDGET),--budget-sdc $(FLAT_DIR)/vor_slice.budget.sdc)
 
 # the verdict is read back, so that negative slack fails every call
 flat: $(FLAT_DIR)/flat_timing.tsv
@@ -92,13 +96,15 @@ flat-clean:
 
 # The second budget set that a passing flat run derives, pin by pin, taken
 # into the slice's constraints by hand: make budget, then rebuild the slice.
-budget: flat
+budget:
+	@$(MAKE) --no-print-directory flat FLAT_BUDGET=1
 	cp $(FLAT_DIR)/vor_slice.budget.sdc constraints/vor_slice.budget.sdc
 
 # The set regenerated from the layouts in build/, compared line by line with
 # the committed one. The header's comment lines name the source and are left
 # out.
-budget-compare: flat
+budget-compare:
+	@$(MAKE) --no-print-directory flat FLAT_BUDGET=1
 	@grep -v '^#' constraints/vor_slice.budget.sdc > $(FLAT_DIR)/budget_committed.sdc
 	@grep -v '^#' $(FLAT_DIR)/vor_slice.budget.sdc > $(FLAT_DIR)/budget_regenerated.sdc
 	@head -1 $(FLAT_DIR)/vor_slice.budget.sdc
