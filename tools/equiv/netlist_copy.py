@@ -31,16 +31,26 @@ def drop_empty_cells(text):
     return re.sub(r"^\s*\S+\s+\S+\s*\(\s*\);\s*\n", "", text, flags=re.M)
 
 
+def plain_register_names(text):
+    # Synthesis appends the kind of each register to its name ($_DFF_P_,
+    # $_SDFF_PP0_), which can differ between two syntheses of one register.
+    return re.sub(r"(\\\S+?)\$_[A-Z0-9_]+_(?=\s)", r"\1", text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("copy")
     parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--plain-register-names", action="store_true",
+                        help="take the register kind off the end of each escaped name")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
         text = source.read()
     text = drop_empty_cells(strip_ports(text, args.remove_port))
+    if args.plain_register_names:
+        text = plain_register_names(text)
     with open(args.copy, "w") as target:
         target.write(text)
 
