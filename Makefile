@@ -9,24 +9,27 @@ include mk/checks.mk
 include tools/equiv.mk
 include mk/flat.mk
 include mk/handoff.mk
+include mk/eco.mk
 -include mk/model.mk
 
 SIGNOFF := signoff
 LEVELS := vor_slice vor_top
 
-.PHONY: ci ci-checks ci-layout bench bench-slice bench-top early-slice early-top slack signoff bump-sources bump-sources-selftest images
+.PHONY: ci ci-checks ci-layout bench bench-slice bench-top early-slice early-top slack signoff signoff-1.0 bump-sources bump-sources-selftest images
 
 # What CI runs on every landing: the testbench at both levels beside the
 # layout of both levels, each checked as it is built.
 ci:
+	$(MAKE) --no-print-directory eco-source
 	$(MAKE) --no-print-directory -j 3 ci-checks bench ci-layout
 
-ci-checks: targets-selftest slack-selftest budget-selftest xcheck xcheck-selftest
+ci-checks: targets-selftest slack-selftest budget-selftest xcheck xcheck-selftest xcheck-eco
 	python3 model/vor_model.py
+	python3 $(ECO_SOURCE)/model/vor_model.py
 
 # testbench, mutants and coverage on the RTL, at both levels
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
-bench: bench-slice bench-top
+bench: bench-slice bench-top bench-eco
 
 bench-slice:
 	$(SIGNOFF) run signoff/vor_slice.toml --only $(BENCH_CHECKS) -j 4 --out build/signoff/vor_slice.bench
@@ -54,6 +57,9 @@ ci-layout:
 	$(MAKE) -j1 --no-print-directory equiv-top-layout TOP_PLACED=build/vor_top/4_place.v TOP_NETLIST=build/vor_top/$(TOP_LAST_STAGE).v
 	$(MAKE) -j1 --no-print-directory scan-top SLICE_NETLIST=build/vor_slice/7_eco.v TOP_NETLIST=build/vor_top/$(TOP_LAST_STAGE).v
 	$(MAKE) -j1 --no-print-directory targets
+	$(MAKE) -j1 --no-print-directory top-patch top-patch-check early-eco
+	$(MAKE) -j1 --no-print-directory equiv-patch equiv-patch-selftest PATCH_NETLIST=$(PATCH_NETLIST)
+	$(MAKE) -j1 --no-print-directory scan-eco targets-eco
 
 # the top's last stage that CI runs
 TOP_LAST ?= top-eco
@@ -66,9 +72,19 @@ early-slice:
 early-top:
 	$(SIGNOFF) run signoff/vor_top.toml --early build/vor_top/4_place.def
 
-# every level from a clean checkout to GDS, then sign-off, slice first
+# Release 1.1 from a clean checkout: both levels of release 1.0 to GDS, the
+# patch on the released top, then sign-off of the slice and the patched top
 SIGNOFF_JOBS ?= 14
 signoff:
+	$(MAKE) -j1 --no-print-directory slice-eco slice-abstract top-eco top-patch top-patch-gds
+	$(SIGNOFF) run signoff/vor_slice.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) -j1 --no-print-directory flat-eco
+	$(MAKE) -j1 --no-print-directory scan-slice SLICE_NETLIST=build/vor_slice/7_eco.v
+	$(MAKE) -j1 --no-print-directory scan-eco xcheck-eco targets targets-eco
+
+# release 1.0's own sign-off, which stays buildable
+signoff-1.0:
 	$(MAKE) -j1 --no-print-directory slice-eco slice-abstract top-eco
 	$(SIGNOFF) run signoff/vor_slice.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/vor_top.toml -j $(SIGNOFF_JOBS)

@@ -110,10 +110,10 @@ def check_sdc(path, name):
     return problems
 
 
-def check_flat_report(path, stage):
+def check_flat_report(path, stages):
     text = path.read_text(errors="replace")
-    problems = [f"{level} is not at stage {stage}" for level in LEVELS
-                if not re.search(rf"^{level}: stage {re.escape(stage)},", text, re.M)]
+    problems = [f"{level} is not at stage {stages[level]}" for level in LEVELS
+                if not re.search(rf"^{level}: stage {re.escape(stages[level])},", text, re.M)]
     lines = text.strip().splitlines()
     if not lines or not lines[-1].startswith("flat timing PASS"):
         problems.append("no 'flat timing PASS' verdict")
@@ -144,7 +144,8 @@ def sha256(path):
 def write_manifest(folder, files, commit, stage, path):
     rows = [(name, (folder / name).stat().st_size, sha256(folder / name)) for name in files]
     width = max(len(name) for name, _, _ in rows)
-    lines = [f"Caorle-VOR hand-off: {TOP} with four {BLOCK}, stage {stage}", f"commit {commit}", "",
+    staged = ", ".join(f"{level} {stage[level]}" for level in LEVELS)
+    lines = [f"Caorle-VOR hand-off: {TOP} with four {BLOCK}, stages {staged}", f"commit {commit}", "",
              f"{'file':<{width}}  {'bytes':>10}  sha256"]
     lines += [f"{name:<{width}}  {size:>10}  {digest}" for name, size, digest in rows]
     text = "\n".join(lines) + "\n"
@@ -158,10 +159,18 @@ def write_manifest(folder, files, commit, stage, path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=Path)
-    parser.add_argument("--stage", default="7_eco", help="the stage that the flat timing report must name")
+    parser.add_argument("--stage", action="append", default=[],
+                        help="LEVEL=STAGE that the flat timing report must name, or one STAGE for every level")
     parser.add_argument("--manifest", type=Path, help="written when every check passes")
     parser.add_argument("--commit", help="the commit that the manifest names")
     args = parser.parse_args()
+
+    stages = {level: "7_eco" for level in LEVELS}
+    for entry in args.stage:
+        level, _, stage = entry.rpartition("=")
+        for name in ([level] if level else LEVELS):
+            stages[name] = stage
+    args.stage = stages
 
     if not args.folder.is_dir():
         print(f"FAIL no hand-off folder {args.folder}")
