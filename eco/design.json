@@ -8,7 +8,7 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": {"top": "vor_tb", "files": ["build/eco/source/tb/vor_tb_model.sv", "build/eco/source/tb/vor_tb.sv"], "inc": [], "data": [], "timescale": "1ns/1ps", "seconds": 15, "plusargs": ["+test=workload", "+test=pairs", "+test=random +seed=1", "+test=random +seed=2", "+test=errors", "+test=core_reset", "+test=apb_reset", "+test=apb", "+test=setup_stall", "+test=latency", "+test=overwrite", "+test=set_busy"]},
+  "bench": {"top": "vor_tb", "files": ["build/eco/source/tb/vor_tb_model.sv", "build/eco/source/tb/vor_tb.sv"], "inc": [], "data": [], "timescale": "1ns/1ps", "seconds": 15, "plusargs": ["+test=workload", "+test=pairs", "+test=random +seed=1", "+test=random +seed=2", "+test=errors", "+test=core_reset +then=apb_reset", "+test=apb", "+test=presets", "+test=setup_stall", "+test=latency", "+test=overwrite", "+test=set_busy"]},
   "spec": "build/eco/source/doc/interface.rst",
   "model": "build/eco/source/model/vor_model.py",
   "macros": ["fakeram_256x64", "fakeram7_256x34", "vor_slice"],
