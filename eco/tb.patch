@@ -77,7 +77,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``setup_stall``
       - 5,310
       - A strip with ``su_ready`` dropped for 1 to 20 cycles at a time, and
-@@ -187,6 +198,46 @@
+@@ -187,14 +198,58 @@
  components at that beat. The RTL failed in the same way when started at the
  gate-level runs' values.
  
@@ -124,17 +124,59 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Mutants
  -------
  
-@@ -194,7 +245,8 @@
+ Sign-off draws mutants on the slice's RTL and runs them through this bench
  with ``lone`` and the four slices of ``dut`` all carrying the fault. The
  top's mutants are drawn on the top's flattened logic, so ``lone`` runs the
- unchanged RTL there. Both figures below come from sign-off runs of the checks
+-unchanged RTL there. Both figures below come from sign-off runs of the checks
 -lock, design, bench, mutants and coverage on 2026-12-22, with this bench.
-+lock, design, bench, mutants and coverage on 2026-12-22, with the bench
-+before the ``presets`` run was added.
++unchanged RTL there. The slice's figures come from a sign-off run of the
++checks lock, design, bench, mutants and coverage on 2026-12-22. The top's
++come from the run of the function checks on the patched RTL and this bench
++at commit ``5e5b545`` (folder ``eco_fn``), whose draw differs from release
++1.0's because the RTL changed. Release 1.0's top kept 18 of its 20 control
++mutants, with survivors 100 and 105.
  
  .. list-table::
     :header-rows: 1
-@@ -250,12 +302,3 @@
+@@ -209,8 +264,8 @@
+      - none
+    * - Top
+      - 30 of 30, mutants 5 and 10 proved equivalent, 3 set aside
+-     - 18 of 20
+-     - 100 and 105
++     - 17 of 20
++     - 98, 103 and 109
+ 
+ The whole sign-off run of the slice's layout of run slice-e1 on 2026-12-21
+ had left four faults of the write queue's wait counter:
+@@ -231,7 +286,8 @@
+ ----------------------------------
+ 
+ **Age of a waiting write at the top** (``vor_slice_write_queue.sv``, bit 2
+-of ``age`` in ``u_slice1``, fault 105 of the top's draw). The fault moves
++of ``age`` inverted in entry 0 of ``u_slice1``, fault 103 of the top's draw,
++and bit 1 stuck at 1 in entry 2 of ``u_slice0``, fault 109). The fault moves
+ the write's priority from 16 to 20 cycles of waiting. Behind the top a
+ write waits 16 cycles only if reads take its set in about 14 of those
+ cycles, and a slice's reads are limited by its four merger records, each
+@@ -239,23 +295,16 @@
+ load of one set in the bench (``set_busy``) gives 0.34 records per cycle and
+ a longest gap of 9 cycles between writes (the bench allows 48), so no write
+ behind the top ever reaches its priority, and the fault changes nothing at
+-the top's ports. The
+-same fault in every slice, on a copy of the RTL, fails the write-priority
+-part of ``set_busy`` on ``lone``.
++the top's ports. Fault 109 moves the same priority by a few cycles, so the
++same argument holds. In release 1.0's draw, fault 105 (bit 2 of ``age`` in
++``u_slice1``) put in every slice on a copy of the RTL failed the
++write-priority part of ``set_busy`` on ``lone``. Faults 103 and 109 were not
++tried there.
+ 
+ **Reset of the accepted flag** (``vor_top_desc_queue.sv``, ``accepted``,
+-fault 100 of the top's draw). ``accepted`` is the descriptor handshake one
++fault 98 of the top's draw, 100 in release 1.0's). ``accepted`` is the descriptor handshake one
+ cycle late, and only ``TRI_COUNT`` uses it. Without its reset it can be high
+ in the first cycle of a core reset, but ``TRI_COUNT`` is held clear in that
  cycle, and from the second cycle ``pd_ready`` is low, so ``accepted`` has
  fallen before the count leaves reset. Only an internal reset of one cycle
  would show it, and ``rst_n`` must stay low for at least 8 cycles.
