@@ -44,7 +44,6 @@ PATCH_REPORT := $(ECO_DIR)/patch.txt
 # the ECO stage and its settings, in ps
 export PATCH_SETUP_MARGIN := 10
 export PATCH_HOLD_MARGIN := 5
-export PATCH_PORT_BUFFER := BUFx2_ASAP7_75t_L
 
 .PHONY: top-patch top-patch-gds top-patch-congestion
 top-patch top-patch-gds top-patch-congestion: eco-synth top-eco
@@ -58,7 +57,7 @@ $(PATCH_TCL): $(SYNTH_NETLIST) $(ECO_SYNTH_DIR)/vor_top.v $(RESULTS_DIR)/7_eco.v
 	  --layout $(RESULTS_DIR)/7_eco.v --lib $(PATCH_LIBS) --scope $(PATCH_SCOPE) \
 	  --tcl $@ --report $(PATCH_REPORT)
 
-PATCH_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER PATCH_SETUP_MARGIN PATCH_HOLD_MARGIN PATCH_PORT_BUFFER HOLD_BUFFER_CELLS \
+PATCH_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER PATCH_SETUP_MARGIN PATCH_HOLD_MARGIN HOLD_BUFFER_CELLS \
                   FILL_CELLS DONT_USE_CELLS LIB_FILES_FAST LIB_FILES_TYPICAL ECO_SHIFT_SDC
 PATCH_SCRIPTS := flow/scripts/8_patch.tcl flow/scripts/eco_timing.tcl flow/scripts/load.tcl flow/scripts/stage_reports.tcl \
                  flow/scripts/clock_skew.tcl flow/scripts/utilization.tcl $(PNR_HOOKS)

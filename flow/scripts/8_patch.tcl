@@ -99,33 +99,6 @@ foreach register [lsort -dictionary -index 0 $eco_registers] {
   lappend added $inst
 }
 
-# Inputs that the released layout left unread get a buffer at their pin, as
-# every other input has, so that the chip sees a small pin load.
-proc buffer_port {name cell} {
-  global block db
-  set bterm [$block findBTerm $name]
-  set net [$bterm getNet]
-  set buffer [odb::dbInst_create $block [$db findMaster $cell] patch_input_$name]
-  set out [odb::dbNet_create $block patch_input_net_$name]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $out
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $out
-  set box [$bterm getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-set unread_ports {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || ![llength [$net getITerms]])} {
-    lappend unread_ports [$bterm getName]
-  }
-}
-
 # ends of the patch
 set left {}
 foreach end $eco_ends {
@@ -162,16 +135,6 @@ if {[dict size $new_registers]} {
   $scan_in connect $previous
 }
 puts "patch cells: [llength $eco_cells], new registers: [dict size $new_registers], ends: [llength $eco_ends]"
-
-set port_buffers {}
-foreach name $unread_ports {
-  set net [[$block findBTerm $name] getNet]
-  if {$net ne "NULL" && [llength [$net getITerms]]} {
-    lappend port_buffers [buffer_port $name $::env(PATCH_PORT_BUFFER)]
-  }
-}
-lappend added {*}$port_buffers
-puts "buffers at inputs that the patch reads for the first time: [llength $port_buffers]"
 
 # Each new cell starts at the mean place of the released registers that it
 # feeds, and each new register beside its sibling.
