@@ -8,6 +8,36 @@ delivered as GDS, LEF, Liberty for the slow, typical and fast corners, the
 routed netlist, SPEF and the constraints of both modes (*Hand-off views*
 below).
 
+Release 1.1
+-----------
+
+Release 1.1 changes the top alone. A write to ``ERR_COUNT0`` to
+``ERR_COUNT3``, ``TRI_COUNT`` or ``REC_COUNT`` now loads all 32 bits of
+``apb_wdata`` into the count instead of clearing it, so that bring-up
+software can preset a count to test its own overflow handling (*Caorle-VOR
+interface*, section *APB registers*). A write of zero still clears, the
+error counts stop at all ones, and ``ID`` reads ``0x564F_5202`` in place of
+``0x564F_5201``. Reset values, ``ERR_STATUS`` and ``CONFIG`` are unchanged.
+
+The change was made as a patch on release 1.0's routed top (*Presettable
+counts: the patch on the routed top*). The outline, the pins and their
+order, the supply grid and the place of every released cell are those of
+release 1.0, and the four slices are the released ones. For the chip this
+means:
+
+- The top's views change and must be taken again: GDS, LEF (the same pins
+  and obstructions, with new cells beneath), Liberty at each corner, the
+  netlist and the SPEF. The slice's views do not change.
+- ``apb_wdata[31:16]`` were unread in release 1.0 and now feed 16 new
+  registers on ``pclk``, so these inputs have timing arcs and pin loads
+  where they had none. Their pins have no buffer, and each carries 6.5 to
+  9.1 fF of wire to its register in the slow Liberty view, against 0.7 to
+  1.0 fF on the other APB inputs. Chip timing of the APB bus must be run again.
+- The pclk scan chain (``scan_in[31]`` to ``scan_out[31]``) is 16 flops
+  longer, so test patterns must be generated again. No chain was added or
+  moved to other ports.
+- Software tells the two revisions apart by ``ID``.
+
 Placement and pins
 ------------------
 
@@ -22,7 +52,8 @@ chip's bump array.
 
 The table gives each port group's edge and its span along that edge, from
 the die's west or south corner, on the routed layout of run top-e14
-(``scripts/pin_table.py --def build/vor_top/7_eco.def`` writes it). The pins
+(``scripts/pin_table.py --def build/vor_top/7_eco.def`` writes it). Release
+1.1's patch kept every pin in place, so the table holds for both releases. The pins
 on the north and south edges are on M5, those on the west edge on M4. Within
 a group the pins are not in bit order, because the pin placer put each one
 nearest the logic that it reaches. The top's LEF gives every pin's place.
@@ -158,7 +189,9 @@ edges after ``rst_n`` rises, and its ports stay closed until then.
 
 The clock tree of ``clk`` starts at the port and fans out inside the block.
 The flow's clock report of the final stage (run top-e14) gives, from the
-``clk`` port to the registers:
+``clk`` port to the registers (release 1.1's patch added registers on
+``pclk`` alone; the tree of ``clk`` kept its cells, and the router redrew
+two of its gated leaf nets beside the patch):
 
 .. list-table::
    :header-rows: 1
@@ -237,8 +270,10 @@ alone.
 Hand-off views
 --------------
 
-``make handoff`` builds every view that the chip takes from the final stage
-of both levels (7_eco) into ``build/handoff/`` and checks each one. Its
+``make handoff`` builds every view that the chip takes, from the slice's
+final stage (``7_eco``) and the patched top (``8_patch``), into
+``build/handoff/`` and checks each one. ``HANDOFF_TOP_STAGE=7_eco`` gives
+release 1.0's views instead. Its
 ``MANIFEST.txt`` lists every file with its size and SHA-256 and the commit
 it was built from, and ``make handoff-selftest`` shows the check failing on
 damaged copies.
@@ -310,8 +345,8 @@ Some figures rest on models rather than on the routed layout of every part:
 Not checked, and open
 ---------------------
 
-Sign-off lists no open item at either level. The following were not
-checked, or hold without margin:
+Sign-off lists no open item for the slice or the patched top. The
+following were not checked, or hold without margin:
 
 - Neither SRAM has a layout in the kit, so the DRC and LVS of the merged
   GDS stop at the SRAMs' boundaries, and the chip team must check them
@@ -323,15 +358,18 @@ checked, or hold without margin:
 - LVS traced metal and vias against the netlist without extracting
   devices, and the kit has no antenna rules, so antenna effects were not
   checked at either level.
-- Setup at the top passes at SS by +0.3 ps (side 0's return pipe into a
-  merger setup group) and hold at FF by +3.3 ps (``sm3_wr_data`` into
+- Setup at the top passes at SS by +0.285 ps (side 0's return pipe into a
+  merger setup group) and hold at FF by +3.25 ps (``sm3_wr_data`` into
   slice 3). Neither leaves margin for a different extraction or a chip-level
   clock that differs from the model.
-- Two of the top's control mutants survive (numbers 100 and 105 in the
-  testbench notes). Each has a written argument but no test that kills
-  it. The preload of the performance counter's carry into its top byte has
-  no directed test, and the counters' saturation at their maximum is not
-  reached by any bench run (two lines and one branch of the top's RTL).
+- Three of the patched top's control mutants survive (numbers 98, 103 and
+  109 in the testbench notes). Each has a written argument but no test that
+  kills it. Release 1.1's bench covers every line and branch of the RTL,
+  the counts' saturation and the carries into every byte among them.
+- The patch left 181 cells of the old count logic in place with no load on
+  their outputs, because the frozen placement keeps every released cell.
+  Their inputs are still connected, so they add a little load and switching
+  power, which the timing and power figures include.
 - Crossings between ``clk`` and ``pclk`` are judged by sign-off's
   crossings check, not by the equivalence check, which runs with its
   control rule off.

@@ -13,7 +13,10 @@ stage, each corner's hold counts from the reference register that sign-off
 takes at that corner. The records beside this file tell why a run was made
 and what it decided. The final layouts are those of runs slice-e4 and
 top-e14, *Sign-off runs* records their sign-off, and *Release 1.0* the
-release run that rebuilt them from a clean checkout.
+release run that rebuilt them from a clean checkout. Release 1.1's top is
+run top-patch1, a patch on top-e14 (*Presettable counts: the patch on the
+routed top*). Its WNS is the flow's reading of a port path whose reference
+register moved, and sign-off reads that path with positive slack.
 
 .. list-table::
    :header-rows: 1
@@ -634,3 +637,26 @@ release run that rebuilt them from a clean checkout.
      - 13,630
      - 75.1%
      - :doc:`vor_budget_second`, :doc:`vor_top_port_skew`
+   * - top-patch1
+     - vor_top
+     - functional patch on top-e14 (``8_patch``)
+     - -0.4
+     - -0.4
+     - +12.4 / +5.1
+     - 0
+     - 0
+     - 13,706
+     - 75.2%
+     - :doc:`vor_top_patch`
+   * - top-patch2
+     - vor_top
+     - functional patch on top-e14 (``8_patch``), with buffers at the new
+       inputs; dropped, flat timing -3.6 ps
+     - -0.4
+     - -0.4
+     - +12.4 / +5.1
+     - 0
+     - 0
+     - 13,707
+     - 75.2%
+     - :doc:`vor_top_patch`

@@ -6,7 +6,13 @@ each with every check of its level in both modes (func and shift). The
 excerpts below are copied from the runs' console output; each run's full
 report stays in its build folder, which is not committed. The figures that
 a run records with ``--record`` stand in ``signoff.csv`` beside this file,
-which the command writes.
+which the command writes. The rows of the patched top (``vor_top-eco``) came
+from runs with ``--only`` and ``--record`` on the layout of run top-patch1,
+except four: ``timed_endpoints``, ``exceptions``, ``excepted_endpoints`` and
+``max_delays_ns``. The checks that measure those share one timing audit of
+78 minutes, so we copied the four figures from the report of the run of
+every group but function on the same layout (folder ``eco_try2``, commit
+``b62f0f5``), and the release run's record check compares them.
 
 .. list-table::
    :header-rows: 1
