@@ -57,7 +57,8 @@ ci-layout:
 	$(MAKE) -j1 --no-print-directory equiv-top-layout TOP_PLACED=build/vor_top/4_place.v TOP_NETLIST=build/vor_top/$(TOP_LAST_STAGE).v
 	$(MAKE) -j1 --no-print-directory scan-top SLICE_NETLIST=build/vor_slice/7_eco.v TOP_NETLIST=build/vor_top/$(TOP_LAST_STAGE).v
 	$(MAKE) -j1 --no-print-directory targets
-	$(MAKE) -j1 --no-print-directory top-patch top-patch-check early-eco
+	$(MAKE) -j1 --no-print-directory release-1.0-layouts
+	$(MAKE) -j1 --no-print-directory top-patch top-patch-check early-eco release-1.0-layouts-selftest
 	$(MAKE) -j1 --no-print-directory equiv-patch equiv-patch-selftest PATCH_NETLIST=$(PATCH_NETLIST)
 	$(MAKE) -j1 --no-print-directory scan-eco targets-eco
 
@@ -77,6 +78,7 @@ early-top:
 SIGNOFF_JOBS ?= 14
 signoff:
 	$(MAKE) -j1 --no-print-directory slice-eco slice-abstract top-eco top-patch top-patch-gds
+	$(MAKE) -j1 --no-print-directory release-1.0-layouts
 	$(SIGNOFF) run signoff/vor_slice.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) -j1 --no-print-directory flat-eco

@@ -124,3 +124,25 @@ flat-eco:
 scan-eco:
 	@$(MAKE) --no-print-directory scan-top SLICE_NETLIST=build/vor_slice/7_eco.v TOP_NETLIST=$(PATCH_NETLIST) \
 	  SCAN_DIR=$(CHECKS_DIR)/scan_eco
+
+# Release 1.0's routed layouts, which make must still rebuild bit for bit
+# (SHA-256 of each level's 7_eco.def, first 16 digits)
+RELEASE_1_0_DEFS := vor_slice:a48c0aa7f3ce5b7b vor_top:af292ce885349304
+RELEASE_CHECK_STAGE ?= 7_eco
+
+.PHONY: release-1.0-layouts release-1.0-layouts-selftest
+release-1.0-layouts:
+	@for entry in $(RELEASE_1_0_DEFS); do \
+	  level=$${entry%%:*}; released=$${entry#*:}; \
+	  built=$$(sha256sum $(BUILD_ROOT)/$$level/$(RELEASE_CHECK_STAGE).def | cut -c1-16) || exit 1; \
+	  if [ "$$built" = "$$released" ]; then echo "$$level $(RELEASE_CHECK_STAGE).def: $$built, as released"; \
+	  else echo "FAIL $$level $(RELEASE_CHECK_STAGE).def: $$built, released $$released"; exit 1; fi; \
+	done
+
+# the patched top's DEF in place of the released one must fail
+release-1.0-layouts-selftest:
+	@if $(MAKE) --no-print-directory release-1.0-layouts RELEASE_CHECK_STAGE=$(PATCH_STAGE) \
+	    RELEASE_1_0_DEFS=vor_top:af292ce885349304 > $(BUILD_ROOT)/release_layouts_selftest.log 2>&1; then \
+	  echo "release layout self-test: a changed DEF passed"; exit 1; fi
+	@grep "^FAIL" $(BUILD_ROOT)/release_layouts_selftest.log
+	@echo "release layout self-test: failed as it must"
