@@ -97,9 +97,10 @@ signoff-1.0:
 # pictures of the routed levels for doc/images, from the flow's own
 # pictures, scaled to 1200 pixels wide with ImageMagick
 images:
-	$(MAKE) -j1 --no-print-directory slice-final-picture top-final-picture
+	$(MAKE) -j1 --no-print-directory slice-final-picture top-final-picture top-patch-picture
 	convert build/vor_slice/reports/6_final.png -resize 1200x doc/images/vor_slice.png
 	convert build/vor_top/reports/6_final.png -resize 1200x doc/images/vor_top.png
+	convert build/vor_top/reports/8_patch.png -resize 1000x doc/images/vor_top_patch.png
 
 # floorplan and scan targets of the placed levels
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef

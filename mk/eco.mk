@@ -45,8 +45,8 @@ PATCH_REPORT := $(ECO_DIR)/patch.txt
 export PATCH_SETUP_MARGIN := 10
 export PATCH_HOLD_MARGIN := 5
 
-.PHONY: top-patch top-patch-gds top-patch-congestion
-top-patch top-patch-gds top-patch-congestion: eco-synth top-eco
+.PHONY: top-patch top-patch-gds top-patch-congestion top-patch-picture
+top-patch top-patch-gds top-patch-congestion top-patch-picture: eco-synth top-eco
 	@$(ECO_LEVEL_MAKE) do-$(@:top-%=%)
 
 ifeq ($(LEVEL),vor_top)
@@ -65,7 +65,7 @@ $(STAMPS)/patch: $(RESULTS_DIR)/7_eco.odb $(PATCH_TCL) $(SDC_FILE) $(SDC_INCLUDE
     $(BLOCK_LIB_SLOW) $(BLOCK_LIB_TYPICAL) $(BLOCK_LIB_FAST) $(PATCH_SCRIPTS) flow-force
 	$(call stamp,$(PATCH_SETTINGS))
 
-.PHONY: do-patch do-patch-gds do-patch-congestion
+.PHONY: do-patch do-patch-gds do-patch-congestion do-patch-picture
 do-patch: $(RESULTS_DIR)/$(PATCH_STAGE).odb
 do-patch-gds: $(RESULTS_DIR)/$(PATCH_STAGE).gds
 
@@ -83,6 +83,13 @@ do-patch-congestion: $(RESULTS_DIR)/$(PATCH_STAGE).odb
 	@for log in $(PATCH_STAGE)_congestion_released $(PATCH_STAGE)_congestion; do grep -h "$(GROUTE_LOG_LINES)" $(LOG_DIR)/$$log.log | head -1; done
 	@echo "released:" && cat $(REPORTS_DIR)/$(PATCH_STAGE).congestion_released.txt
 	@echo "patched:" && cat $(REPORTS_DIR)/$(PATCH_STAGE).congestion.txt
+
+# the register block with the patch's cells marked, drawn by the open viewer
+PATCH_PICTURE_AREA := 240 0 340 90
+do-patch-picture: $(REPORTS_DIR)/$(PATCH_STAGE).png
+$(REPORTS_DIR)/$(PATCH_STAGE).png: $(RESULTS_DIR)/$(PATCH_STAGE).def flow/scripts/patch_picture.tcl
+	$(call logged,env STAGE_DEF=$(RESULTS_DIR)/$(PATCH_STAGE).def PATCH_CELLS=$(REPORTS_DIR)/$(PATCH_STAGE).added.txt \
+	  PICTURE_AREA="$(PATCH_PICTURE_AREA)" IMAGE_WIDTH=1600 IMAGE=$@ $(PICTURE) flow/scripts/patch_picture.tcl,$(PATCH_STAGE)_picture)
 
 $(STAMPS)/gds_patch: $(RESULTS_DIR)/$(PATCH_STAGE).def flow/scripts/gds_merge.py $(SLICE_GDS) flow-force
 	$(call stamp,GDS_FILES GDS_ALLOW_EMPTY KLAYOUT_TECH)

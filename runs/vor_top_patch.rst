@@ -96,8 +96,14 @@ the released layout gives the comparison.
      - 120% at (441.2, 68.4) um
      - 118% at (417.2, 78.7) um
 
-The cells went into the register block around (280 to 320, 20 to 80) um,
-west of the centre band where the tightest area lies. Both readings keep
+The cells went into the register block around (285 to 305, 25 to 65) um,
+west of the centre band where the tightest area lies. The picture shows the
+top from x = 240 to 340 um and y = 0 to 90 um, cells only, with the patch's
+cells marked (``make top-patch-picture``, run top-patch1).
+
+.. image:: ../doc/images/vor_top_patch.png
+   :width: 600
+   :alt: the register block of the patched top, with the patch's cells marked in a cluster at its west end Both readings keep
 1.2% of the die above 100%.
 
 Timing
