@@ -96,8 +96,10 @@ the released layout gives the comparison.
      - 120% at (441.2, 68.4) um
      - 118% at (417.2, 78.7) um
 
-The cells went into the register block around (285 to 305, 25 to 65) um,
-west of the centre band where the tightest area lies. The picture shows the
+The cells went into the register block, 554 of the 740 between (280, 40)
+and (320, 60) um, west of the centre band where the tightest area lies. The
+new registers and a few cells that feed them stand between x = 43 and
+240 um. The picture shows the
 top from x = 240 to 340 um and y = 0 to 90 um, cells only, with the patch's
 cells marked (``make top-patch-picture``, run top-patch1).
 
