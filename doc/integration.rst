@@ -31,7 +31,8 @@ means:
 - ``apb_wdata[31:16]`` were unread in release 1.0 and now feed 16 new
   registers on ``pclk``, so these inputs have timing arcs and pin loads
   where they had none. Their pins have no buffer, and each carries 6.5 to
-  9.1 fF of wire to its register in the slow Liberty view, against 0.7 to
+  9.1 fF of wire to its first buffer, about 44 um in, in the slow Liberty
+  view, against 0.7 to
   1.0 fF on the other APB inputs. Chip timing of the APB bus must be run again.
 - The pclk scan chain (``scan_in[31]`` to ``scan_out[31]``) is 16 flops
   longer, so test patterns must be generated again. No chain was added or

@@ -97,9 +97,11 @@ the released layout gives the comparison.
      - 118% at (417.2, 78.7) um
 
 The cells went into the register block, 554 of the 740 between (280, 40)
-and (320, 60) um, west of the centre band where the tightest area lies. The
-new registers and a few cells that feed them stand between x = 43 and
-240 um. The picture shows the
+and (320, 60) um, west of the centre band where the tightest area lies. The other 74
+cells west of x = 270 um are the slew buffers that repair put along the
+wires of ``apb_wdata[31:16]``, the first of each bit about 44 um from its
+pin, on the way from the pins on the west edge to the new registers beside
+``access_index[0]`` at about (287, 55) um. The picture shows the
 top from x = 240 to 340 um and y = 0 to 90 um, cells only, with the patch's
 cells marked (``make top-patch-picture``, run top-patch1).
 
@@ -218,8 +220,8 @@ Buffers at the new inputs
 -------------------------
 
 Release 1.0 left ``apb_wdata[31:16]`` unread, so their pins had no buffer.
-The new registers stand beside ``access_index[0]`` at about (287, 55) um
-and take their bits straight from the pins on the west edge, so the top's
+The new registers stand beside ``access_index[0]`` at about (287, 55) um,
+and the first slew buffer of each bit stands 44 um from its pin, so the top's
 slow Liberty view gives these inputs 6.5 to 9.1 fF where the other APB
 inputs have 0.7 to 1.0 fF. Run top-patch2 (commit ``865c7b0``) put a ``BUFx2`` at each of
 these pins, as the released inputs have. Its flat timing then failed at SS
