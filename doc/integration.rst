@@ -32,8 +32,8 @@ means:
   registers on ``pclk``, so these inputs have timing arcs and pin loads
   where they had none. Their pins have no buffer, and each carries 6.5 to
   9.1 fF of wire to its first buffer, about 44 um in, in the slow Liberty
-  view, against 0.7 to
-  1.0 fF on the other APB inputs. Chip timing of the APB bus must be run again.
+  view, against 0.7 to 1.0 fF on the other APB inputs. Chip timing of the
+  APB bus must be run again.
 - The pclk scan chain (``scan_in[31]`` to ``scan_out[31]``) is 16 flops
   longer, so test patterns must be generated again. No chain was added or
   moved to other ports.
