@@ -29,9 +29,10 @@ compare the locked limits, with ``build`` linked to an empty folder.
      - stopped after 7 min 13 s
      - killed by the kernel when memory ran out (exit 137), see below
    * - patched top release
-     - ``signoff run signoff/vor_top_eco.toml --release -j 14``, alone
-     - see *Release bars of the patched top* below
-     - see below
+     - ``signoff run signoff/vor_top_eco.toml --release -j 14``, after the
+       hand-off
+     - 86 min 50 s
+     - SIGNOFF PASS, 31 passed
    * - hand-off views
      - ``make handoff``, then ``make handoff-selftest``
      - 35 s and 3 s
@@ -51,8 +52,8 @@ The first release run of the patched top started beside the whole runs of
 ``make signoff``, and a fresh clone's CI ran on the machine at the same
 time. Seven minutes in, the kernel stopped its sign-off process at 17.7 GB
 for want of memory. We stopped the CI run, let ``make signoff`` finish
-alone and ran the patched top's release run again after the hand-off, alone
-on the machine.
+and ran the patched top's release run again after the hand-off, with a
+second CI run at low priority beside it.
 
 Verdicts
 --------
@@ -73,6 +74,7 @@ Verdicts
 
    signoff run --release:
    SIGNOFF PASS vor_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vor_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 The patched top passes two checks more than release 1.0's top: frozen,
 against release 1.0's routed DEF, and levels, which finds the slice judged
@@ -140,9 +142,10 @@ patch's run record.
 Release bars of the patched top
 -------------------------------
 
-The second ``--release`` run of the patched top started at 03:24 and had
-not ended when this record was written. Its verdict is added here when it
-ends.
+The second ``--release`` run of the patched top gave SIGNOFF PASS with 31
+checks passed and nothing open. Every figure and every item of its report
+reads as in the whole run of ``make signoff`` before it, apart from the
+folder names and the bench's simulation time (8.1 s against 7.5 s).
 
 Hand-off
 --------
