@@ -55,6 +55,14 @@ for want of memory. We stopped the CI run, let ``make signoff`` finish
 and ran the patched top's release run again after the hand-off, with a
 second CI run at low priority beside it.
 
+CI's test command (``make ci``) passed on a fresh clone of the records
+commit ``725d7d4``, whose build files equal the release commit's, in 29 min
+50 s alone on the machine. It builds and checks the patch after release 1.0's
+top: the equivalence proofs and their self-test, the early sign-off, the
+scan shift, the target script and the release 1.0 layout check. An earlier
+CI run on ``079c9dd`` passed in 52 min 21 s at low priority beside the
+patched top's release run.
+
 Verdicts
 --------
 
