@@ -5,7 +5,8 @@ This page specifies what is seen at the ports of the repacker (``vor_top``) and
 of one slice (``vor_slice``), and the APB registers. A testbench can be written
 from it alone. Every handshake is valid/ready. A transfer happens on a rising
 edge of ``clk`` where both are high, valid never waits for ready, and the
-payload is held while valid is high and ready is low. Bit vectors are little
+payload is held while valid is high and ready is low. Once valid is high it
+stays high until the transfer, except in a core reset. Bit vectors are little
 endian, so dword ``i`` of a record is ``[32*i+31:32*i]``.
 
 Terms
@@ -15,7 +16,9 @@ A *slot* holds one vertex record of 32 dwords. A slice has ``NUM_SETS`` sets
 (2 in this build) of 8 groups of 32 slots. A slot number within a slice is 9
 bits, ``{set, group[2:0], lane[4:0]}``. A *slot reference* names a slot on the
 whole repacker and is 11 bits, ``{slice[1:0], slot[8:0]}``. A *group* is named
-by ``{set, group[2:0]}`` (4 bits) within its slice.
+by ``{set, group[2:0]}`` (4 bits) within its slice. Slot and group numbers
+keep their set bit when ``NUM_SETS`` is 1. No group of set 1 is then ever
+held, so each write, read or release that names one is an error.
 
 Each group has a *hold* bit and a *reference count*. The hold is set when the
 group is handed out and dropped by a release. The count is the number of record
@@ -153,7 +156,8 @@ a pair takes the data on its lane of the port. The SM must export each
 component of a group once, with both lanes of every enabled pair final. A later
 write of the same component under another mask overwrites the partner lanes of
 the pairs it enables, and the last accepted write of a component wins for each
-pair it enables.
+pair it enables. A component that the group's owner has not written reads as
+it was last written, by any owner.
 
 A write is dropped, and an error is counted, when
 
@@ -170,11 +174,14 @@ Writes of one slice reach the SRAM in the order they were accepted.
 Group hand-out
 --------------
 
-``smN_grp_valid`` is high while the slice has a free group to offer, and
-``smN_grp_slot`` names it. When the hand-out is taken, that group is held and
-the offer moves to another free group, if any, from the next cycle. The
-allocator alternates sets when both have a free group. A group freed in cycle
-``t`` can be offered from cycle ``t+2``.
+``smN_grp_valid`` rises when the slice has a free group to offer, and
+``smN_grp_slot`` names it. After reset, group 0 of set 0 is offered first.
+An offer stands until it is taken, even if its group stops being free
+meanwhile (under a read of that group in error, for example). When the
+hand-out is taken, that group is held and the offer moves to another free
+group, if any, from the next cycle. The allocator alternates sets when both
+have a free group. A group freed in cycle ``t`` can be offered from cycle
+``t+2``.
 
 Descriptors and releases
 ------------------------
@@ -223,7 +230,12 @@ three beats for the first triangle (``su_pos`` of 1, 2 and 4, the last with
 (record ``d``, ``su_pos = 4``, ``su_last``, ``su_src = {2'd3, 2'd1, 2'd2}``).
 
 With no contention, the record's beat is valid on the setup port within 10
-cycles of the cycle in which its read request was granted.
+cycles of the cycle in which its read request was granted. No contention
+means that no other request is in flight at the grant, no beat waits on the
+setup port at the grant, and no write of the record's group is on its way to
+the slice's memory while the read waits, whether it was accepted before the
+grant and is not yet written or dropped, or accepted after it. A core reset
+in those 10 cycles loses the record.
 
 Stream-output feedthrough
 -------------------------
@@ -238,12 +250,15 @@ APB registers
 APB follows the AMBA APB protocol with wait states, and a transfer ends in the
 cycle where ``apb_sel``, ``apb_enable`` and ``apb_ready`` are all high. Every
 register except ``ID`` lives in the core clock domain, so an access takes a
-handshake across the domains and completes after some ``pclk`` cycles with
-``apb_ready``. ``apb_slverr`` is high with ``apb_ready`` for an address that
-is not in the table, and for a write to a read-only register, which then has
-no effect. Reads of such an address return zero. ``ID``, unmapped addresses
-and writes to read-only registers are answered in the ``pclk`` domain without
-a crossing, also while the core is in reset.
+handshake across the domains and completes with ``apb_ready``.
+``apb_slverr`` is high with ``apb_ready`` for an address that is not in the
+table, and for a write to a read-only register, which then has no effect.
+Reads of such an address return zero. ``ID``, unmapped addresses and writes
+to read-only registers are answered in the ``pclk`` domain without a
+crossing, also while the core is in reset. At the rated clocks an access
+answered in the ``pclk`` domain has no wait state and one that crosses has
+three, and either has one more when it starts right after an access that
+crossed.
 
 .. list-table::
    :header-rows: 1
@@ -289,6 +304,10 @@ Where an APB access meets an event in the same core cycle:
 * a clear of a count wins, and that cycle's events of the count are lost;
 * a W1C write and a new error of the same bit in one cycle leave the bit set.
 
+The cycle in which an event reaches a count or ``ERR_STATUS`` is free, but
+every event is there once no beat is due and no core port has made a transfer
+for 64 cycles.
+
 Resets
 ------
 
@@ -298,18 +317,20 @@ the clock running. The internal core reset reaches every core register, in
 the slices and the top, through a synchronizer and a pipeline of equal depth,
 and leaves reset on the same edge everywhere. When ``rst_n`` is first sampled
 low at edge ``E``, the ports are closed from the cycle after edge ``E+4``.
-When it is first sampled high at edge ``F``, they can open from the cycle
-after edge ``F+4``. The APB side leaves reset on the second ``pclk`` edge
+When it is first sampled high at edge ``F``, they open in the cycle after
+edge ``F+4``. The APB side leaves reset on the second ``pclk`` edge
 that samples ``presetn`` high, and an access may start at any time, since it
-simply waits for ``apb_ready``.
+simply waits for ``apb_ready``. ``pclk`` may stop while no APB access is
+in progress.
 
 Core reset alone (``rst_n`` low, ``presetn`` high): every group becomes free,
 every queue and pipeline is emptied, and the counts and ``ERR_STATUS`` clear.
 From the cycle in which the internal reset is first active until it ends,
 ``smN_wr_ready``, ``smN_grp_valid``, ``pd_ready`` and ``su_valid`` are low.
 An APB access that reaches the core domain waits (``apb_ready`` low) until the
-core leaves reset, and then completes on the reset values. Records in flight
-are lost. The feedthrough runs on.
+core leaves reset, and then completes on the reset values. An APB write
+that meets a core reset is either lost with it or takes effect after it ends.
+Records in flight are lost. The feedthrough runs on.
 
 APB reset alone (``presetn`` low, ``rst_n`` high): the APB side returns to
 idle and ``apb_ready`` is low. An access in progress is abandoned, and a write

@@ -64,8 +64,9 @@ half select is one level (*Slice size and the number of slot sets*, in the
 runs).
 
 ``NUM_SETS`` in the package ``vor_pkg`` is the number of slot sets per slice.
-It is 2 in the plan and may be 1, which halves the slot storage and lets
-writes take read cycles, so strips fall to about 0.75 triangles per cycle.
+It is 2 in the plan and may be 1, which halves the slot storage. With one
+set, reads and writes share the set's cycles. A strip dealt over the four SMs
+keeps it busy three cycles in four and still runs at one triangle per cycle.
 It was chosen once after the first synthesis, to come nearest the planned
 size, and stays at 2 (*Slice size and the number of slot sets*, in the runs).
 

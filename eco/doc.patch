@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -255,7 +255,7 @@
+@@ -270,7 +270,7 @@
     * - 0x000
       - ``ID``
       - RO
@@ -10,7 +10,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x004
       - ``CONFIG``
       - RO
-@@ -268,25 +268,31 @@
+@@ -283,25 +283,31 @@
     * - 0x010 to 0x01C
       - ``ERR_COUNT0`` to ``ERR_COUNT3``
       - RW
@@ -47,4 +47,4 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +* a write to a count wins, and that cycle's events of the count are lost;
  * a W1C write and a new error of the same bit in one cycle leave the bit set.
  
- Resets
+ The cycle in which an event reaches a count or ``ERR_STATUS`` is free, but
