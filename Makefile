@@ -23,7 +23,7 @@ ci:
 	$(MAKE) --no-print-directory eco-source
 	$(MAKE) --no-print-directory -j 3 ci-checks bench ci-layout
 
-ci-checks: targets-selftest slack-selftest budget-selftest xcheck xcheck-selftest xcheck-eco
+ci-checks: targets-selftest slack-selftest budget-selftest xcheck xcheck-selftest xcheck-eco record-bound-selftest
 	python3 model/vor_model.py
 	python3 $(ECO_SOURCE)/model/vor_model.py
 

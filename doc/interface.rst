@@ -232,10 +232,12 @@ three beats for the first triangle (``su_pos`` of 1, 2 and 4, the last with
 With no contention, the record's beat is valid on the setup port within 10
 cycles of the cycle in which its read request was granted. No contention
 means that no other request is in flight at the grant, no beat waits on the
-setup port at the grant, and no write of the record's group is on its way to
-the slice's memory while the read waits, whether it was accepted before the
-grant and is not yet written or dropped, or accepted after it. A core reset
-in those 10 cycles loses the record.
+setup port then, and no write that names the record's group is accepted at
+its SM port from 8 cycles before the grant until the record is on the setup
+port. A read waits in its slice while such a write is on its way to the
+SRAM, dropped or not, and a descriptor with nothing ahead of it is granted 8
+cycles after it is accepted, so these are the writes accepted while the read
+waits. A core reset in those 10 cycles loses the record.
 
 Stream-output feedthrough
 -------------------------

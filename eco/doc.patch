@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -270,7 +270,7 @@
+@@ -272,7 +272,7 @@
     * - 0x000
       - ``ID``
       - RO
@@ -10,7 +10,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x004
       - ``CONFIG``
       - RO
-@@ -283,25 +283,31 @@
+@@ -285,25 +285,31 @@
     * - 0x010 to 0x01C
       - ``ERR_COUNT0`` to ``ERR_COUNT3``
       - RW

@@ -1,7 +1,7 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -27,15 +27,18 @@
+@@ -27,8 +27,11 @@
  
  ``design.json`` lists the twelve runs. Each run is a ``+test=`` plusarg, with
  ``+seed=`` for the random runs, and sign-off adds ``+period_ns=0.6667`` last.
@@ -13,18 +13,21 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +macros. A run ends with the line ``BENCH PASS``, or ``BENCH FAIL`` after the
 +failed checks. For example::
  
-     verilator --binary --timing -j 4 --top-module vor_tb <design files> \
-         tb/models/*.sv tb/vor_tb_model.sv tb/vor_tb.sv
-     obj_dir/Vvor_tb +test=latency +period_ns=0.6667
+     verilator --binary --timing -Wno-fatal -j 4 --top-module vor_tb \
+         --timescale 1ns/1ps <design files> \
+@@ -37,8 +40,9 @@
  
--All twelve runs take about 10 s together in Verilator, against the 40 s
--that sign-off allows.
-+All twelve runs take about 9 s together in Verilator, against the 40 s
-+that sign-off allows, and ``errors`` and ``presets`` take about 2.3 s each.
+ Sign-off lets Verilator's warnings pass, and a build by hand needs
+ ``-Wno-fatal`` for the same, since the delays that the bench computes from
+-``period_ns`` draw warnings. All twelve runs take about 16 s together in
+-Verilator, against the 40 s that sign-off allows.
++``period_ns`` draw warnings. All twelve runs take about 18 s together in
++Verilator, against the 40 s that sign-off allows, and ``errors`` and
++``presets`` take about 2.3 s each.
  
  Checks in every run
  -------------------
-@@ -49,8 +52,8 @@
+@@ -52,8 +56,8 @@
  * ``so_out`` equals ``so_in`` of two cycles before, in every cycle.
  * The ports are closed during a core reset, ``apb_ready`` is low during an
    APB reset, and no handshake output is unknown.
@@ -35,7 +38,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Runs
  ----
-@@ -79,25 +82,33 @@
+@@ -82,27 +86,35 @@
     * - ``errors``
       - 30,450
       - Each error kind on each slice under random traffic, with
@@ -46,17 +49,19 @@ diff -ruN a/tb/README.rst b/tb/README.rst
         ``ERR_COUNT0`` reads exactly 65,530 and then 65,540, on both sides of
         the carry into its byte 2, and random traffic goes on.
 -   * - ``core_reset``
--     - 3,270
+-     - 4,410
 +   * - ``core_reset`` then ``apb_reset``
-+     - 6,260
++     - 7,400
       - ``rst_n`` alone in mid-strip, away from a ``clk`` edge. The ports
         close, an APB access waits for the core, every port transfers in its
--       first open cycle, the counts clear, and a strip runs again.
+        first open cycle, and the counts clear. Then nine short resets, each
+        in the window of an isolated read of slice 3, which must lose the
+-       record (below), and a strip runs again.
 -   * - ``apb_reset``
 -     - 3,180
 -     - ``presetn`` alone in the access phase of a read. The next access
-+       first open cycle, the counts clear, and a strip runs again. Then
-+       ``presetn`` alone in the access phase of a read. The next access
++       record (below), and a strip runs again. Then ``presetn`` alone in the
++       access phase of a read. The next access
         starts in the first ``pclk`` cycle after it, and the core's counts
         run on.
     * - ``apb``
@@ -77,9 +82,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``setup_stall``
       - 5,310
       - A strip with ``su_ready`` dropped for 1 to 20 cycles at a time, and
-@@ -187,14 +198,58 @@
- components at that beat. The RTL failed in the same way when started at the
- gate-level runs' values.
+@@ -258,15 +270,58 @@
+ triangle, while the bench's own checks all passed. The target takes about
+ 4 s, 2 s for each run.
  
 +Loads beside events
 +~~~~~~~~~~~~~~~~~~~
@@ -128,7 +133,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  with ``lone`` and the four slices of ``dut`` all carrying the fault. The
  top's mutants are drawn on the top's flattened logic, so ``lone`` runs the
 -unchanged RTL there. Both figures below come from sign-off runs of the checks
--lock, design, bench, mutants and coverage on 2026-12-22, with this bench.
+-lock, design, bench, mutants and coverage on 2026-12-22, with the bench as it
+-stood before the interlock and reset cases were added.
 +unchanged RTL there. The slice's figures come from a sign-off run of the
 +checks lock, design, bench, mutants and coverage on 2026-12-22. The top's
 +come from the run of the function checks on the patched RTL and this bench
@@ -138,7 +144,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  .. list-table::
     :header-rows: 1
-@@ -209,8 +264,8 @@
+@@ -281,8 +336,8 @@
       - none
     * - Top
       - 30 of 30, mutants 5 and 10 proved equivalent, 3 set aside
@@ -149,7 +155,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  The whole sign-off run of the slice's layout of run slice-e1 on 2026-12-21
  had left four faults of the write queue's wait counter:
-@@ -231,7 +286,8 @@
+@@ -303,7 +358,8 @@
  ----------------------------------
  
  **Age of a waiting write at the top** (``vor_slice_write_queue.sv``, bit 2
@@ -159,7 +165,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  the write's priority from 16 to 20 cycles of waiting. Behind the top a
  write waits 16 cycles only if reads take its set in about 14 of those
  cycles, and a slice's reads are limited by its four merger records, each
-@@ -239,23 +295,16 @@
+@@ -311,23 +367,16 @@
  load of one set in the bench (``set_busy``) gives 0.34 records per cycle and
  a longest gap of 9 cycles between writes (the bench allows 48), so no write
  behind the top ever reaches its priority, and the fault changes nothing at
@@ -216,15 +222,15 @@ diff -ruN a/tb/vor_tb.sv b/tb/vor_tb.sv
      forever begin
        #(high_ps * 1ps);
        clk = 1'b1;
-@@ -440,6 +447,7 @@
-   int     latency_worst = 0;
+@@ -443,6 +450,7 @@
    int     beat_latency = 0;
+   int     quiet_latency = 0;
    int     slice0_records = 0;
 +  longint last_record_cycle = -1;
    bit     latency_check = 0;
    longint last_progress = 0;
  
-@@ -454,10 +462,16 @@
+@@ -457,10 +465,16 @@
    bit random_on = 0;
    int fresh_tag = -1;
  
@@ -241,7 +247,7 @@ diff -ruN a/tb/vor_tb.sv b/tb/vor_tb.sv
  
      // feedthrough: so_out in the cycle before this edge is so_in of three edges back
      phase++;
-@@ -486,9 +500,11 @@
+@@ -489,9 +503,11 @@
      if (checking) begin
        monitor();
        lone_monitor();
@@ -254,7 +260,7 @@ diff -ruN a/tb/vor_tb.sv b/tb/vor_tb.sv
        fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
        finish_run();
      end
-@@ -740,6 +756,8 @@
+@@ -746,6 +762,8 @@
                             want.record_ref, c, su_data[32*c +: 32], want.data[32*c +: 32]));
      end
      model.beat_taken(want.rec);
@@ -263,7 +269,7 @@ diff -ruN a/tb/vor_tb.sv b/tb/vor_tb.sv
      if (want.rec && want.record_ref[10:9] == 0)
        slice0_records++;
  
-@@ -856,6 +874,42 @@
+@@ -862,6 +880,42 @@
        fail($sformatf("%s reads %0d under traffic, want %0d to %0d", name, value, low, high));
    endtask
  
@@ -306,7 +312,7 @@ diff -ruN a/tb/vor_tb.sv b/tb/vor_tb.sv
    task automatic check_counts();
      check_register(ADDR_TRI_COUNT, "TRI_COUNT");
      check_register(ADDR_REC_COUNT, "REC_COUNT");
-@@ -1154,8 +1208,9 @@
+@@ -1160,8 +1214,9 @@
      end
    endtask
  
@@ -317,7 +323,7 @@ diff -ruN a/tb/vor_tb.sv b/tb/vor_tb.sv
        step();
    endtask
  
-@@ -1576,6 +1631,328 @@
+@@ -1622,6 +1677,328 @@
      check_errors();
    endtask
  
@@ -646,7 +652,7 @@ diff -ruN a/tb/vor_tb.sv b/tb/vor_tb.sv
    task automatic test_latency();
      int tag [SLICES];
      su_mode = SU_ALWAYS;
-@@ -2015,19 +2392,21 @@
+@@ -2181,19 +2558,21 @@
    endtask
  
    task automatic finish_run();
@@ -670,7 +676,7 @@ diff -ruN a/tb/vor_tb.sv b/tb/vor_tb.sv
      void'($value$plusargs("seed=%d", seed));
      rng_seed(seed);
      foreach (group_tag[s, g])
-@@ -2065,6 +2444,21 @@
+@@ -2232,6 +2611,21 @@
      checking = 1;
      wait_cycles(4);
  
@@ -692,7 +698,7 @@ diff -ruN a/tb/vor_tb.sv b/tb/vor_tb.sv
      case (test_name)
        "workload": test_strip(0);
        "pairs": test_strip(1);
-@@ -2073,13 +2467,13 @@
+@@ -2240,13 +2634,13 @@
        "core_reset": test_core_reset();
        "apb_reset": test_apb_reset();
        "apb": test_apb();

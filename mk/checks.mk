@@ -95,3 +95,23 @@ xcheck-selftest:
 	@cp -r rtl $(XCHECK_DIR)/bug/rtl
 	@patch -s -d $(XCHECK_DIR)/bug -p1 < $(XCHECK_BUG)
 	$(call expect_failure,vor_xcheck_tb,$(XCHECK_TB) $(addprefix $(XCHECK_DIR)/bug/,$(XCHECK_RTL)) $(CHECK_MODELS),$(XCHECK_DIR)/selftest.log,sm0_grp_valid unknown in clk cycle)
+
+# record_bound
+
+.PHONY: record-bound-selftest
+
+RECORD_BOUND_DIR := $(CHECKS_DIR)/record_bound
+RECORD_BOUND_BUG := tests/record_bound/return_stage.patch
+BENCH_FILES = $(wildcard tb/models/*.sv) tb/vor_tb_model.sv tb/vor_tb.sv
+BENCH_LATENCY_RUN := +test=latency +period_ns=0.6667
+
+# The bench passes on the RTL as it is, and fails on a copy whose records
+# reach the setup port one cycle late. The plusargs ride with the file list,
+# which the simulator takes as they are.
+record-bound-selftest:
+	@rm -rf $(RECORD_BOUND_DIR) && mkdir -p $(RECORD_BOUND_DIR)
+	$(call simulate,vor_tb,$(XCHECK_RTL) $(BENCH_FILES) $(BENCH_LATENCY_RUN),$(RECORD_BOUND_DIR)/rtl.log)
+	@grep -q "^BENCH PASS" $(RECORD_BOUND_DIR)/rtl.log || { echo "self-test: the bench fails on the RTL itself"; exit 1; }
+	@cp -r rtl $(RECORD_BOUND_DIR)/rtl
+	@patch -s -d $(RECORD_BOUND_DIR) -p1 < $(RECORD_BOUND_BUG)
+	$(call expect_failure,vor_tb,$(addprefix $(RECORD_BOUND_DIR)/,$(XCHECK_RTL)) $(BENCH_FILES) $(BENCH_LATENCY_RUN),$(RECORD_BOUND_DIR)/selftest.log,record not on the setup port within 10 cycles of its grant)

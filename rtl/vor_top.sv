@@ -442,8 +442,21 @@ module vor_top import vor_pkg::*; (
     .access_rdata(access_rdata)
   );
 
-  // An isolated record (nothing else in flight, every credit home, setup
-  // register empty) must be on the setup port within 10 cycles of its grant.
+  // A record granted without contention is on the setup port within 10
+  // cycles of its grant (Caorle-VOR interface, section Setup beats). Without
+  // contention means that nothing is outstanding and every request credit is
+  // home at the grant, the setup port holds no beat then, and no write that
+  // names the record's group is accepted at its slice's SM port from 8 cycles
+  // before the grant until the record is due. A read waits in its slice while
+  // such a write is on its way, and one accepted earlier is in the SRAM
+  // before the read arrives. A core reset in the window loses the record and
+  // ends the window.
+  `define VOR_GROUP_WRITES \
+    {{16{sm3_wr_valid && sm3_wr_ready}} & (16'(1) << sm3_wr_slot[SLOT_W-1:5]), \
+     {16{sm2_wr_valid && sm2_wr_ready}} & (16'(1) << sm2_wr_slot[SLOT_W-1:5]), \
+     {16{sm1_wr_valid && sm1_wr_ready}} & (16'(1) << sm1_wr_slot[SLOT_W-1:5]), \
+     {16{sm0_wr_valid && sm0_wr_ready}} & (16'(1) << sm0_wr_slot[SLOT_W-1:5])}
+
   record_bound: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     $past(u_arbiter.grant
       && u_arbiter.head_read != '0
@@ -462,7 +475,39 @@ module vor_top import vor_pkg::*; (
       || $past(su_valid && su_rec, 6)
       || $past(su_valid && su_rec, 7)
       || $past(su_valid && su_rec, 8)
-      || $past(su_valid && su_rec, 9))
+      || $past(su_valid && su_rec, 9)
+      || $past(core_rst_n !== 1'b1, 1)
+      || $past(core_rst_n !== 1'b1, 2)
+      || $past(core_rst_n !== 1'b1, 3)
+      || $past(core_rst_n !== 1'b1, 4)
+      || $past(core_rst_n !== 1'b1, 5)
+      || $past(core_rst_n !== 1'b1, 6)
+      || $past(core_rst_n !== 1'b1, 7)
+      || $past(core_rst_n !== 1'b1, 8)
+      || $past(core_rst_n !== 1'b1, 9)
+      || |(($past(`VOR_GROUP_WRITES, 1)
+           | $past(`VOR_GROUP_WRITES, 2)
+           | $past(`VOR_GROUP_WRITES, 3)
+           | $past(`VOR_GROUP_WRITES, 4)
+           | $past(`VOR_GROUP_WRITES, 5)
+           | $past(`VOR_GROUP_WRITES, 6)
+           | $past(`VOR_GROUP_WRITES, 7)
+           | $past(`VOR_GROUP_WRITES, 8)
+           | $past(`VOR_GROUP_WRITES, 9)
+           | $past(`VOR_GROUP_WRITES, 10)
+           | $past(`VOR_GROUP_WRITES, 11)
+           | $past(`VOR_GROUP_WRITES, 12)
+           | $past(`VOR_GROUP_WRITES, 13)
+           | $past(`VOR_GROUP_WRITES, 14)
+           | $past(`VOR_GROUP_WRITES, 15)
+           | $past(`VOR_GROUP_WRITES, 16)
+           | $past(`VOR_GROUP_WRITES, 17)
+           | $past(`VOR_GROUP_WRITES, 18))
+           & $past({{16{u_arbiter.head_read[3]}}, {16{u_arbiter.head_read[2]}},
+                    {16{u_arbiter.head_read[1]}}, {16{u_arbiter.head_read[0]}}}
+                   & {4{16'(1) << u_arbiter.head_slot[SLOT_W-1:5]}}, 10)))
     else $error("vor_top: record not on the setup port within 10 cycles of its grant");
+
+  `undef VOR_GROUP_WRITES
 
 endmodule

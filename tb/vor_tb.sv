@@ -262,6 +262,7 @@ module vor_tb;
   int          grp_want [SLICES];
   int          taken [SLICES][$];
   longint      writes_accepted [SLICES];
+  longint      write_stalls [SLICES];
   longint      last_write_cycle [SLICES];
   longint      longest_write_gap [SLICES];
   bit [DESC_W-1:0] pd_queue [$];
@@ -272,6 +273,7 @@ module vor_tb;
   bit [2:0][REF_W-1:0] last_sent;
   bit          have_last_sent = 0;
   longint      descriptors_accepted = 0;
+  longint      descriptor_cycle = -1;
 
   function automatic bit [REF_W-1:0] ref_of(int tag, int lane);
     return {2'(groups[tag].slice), groups[tag].base | SLOT_W'(lane)};
@@ -439,6 +441,7 @@ module vor_tb;
   int     beat_in_triangle = 0;
   int     latency_worst = 0;
   int     beat_latency = 0;
+  int     quiet_latency = 0;
   int     slice0_records = 0;
   bit     latency_check = 0;
   longint last_progress = 0;
@@ -512,6 +515,8 @@ module vor_tb;
     for (int s = 0; s < SLICES; s++)
       if (sm_wr_valid[s] && sm_wr_ready[s] === 1'b1)
         on_write(s);
+      else if (sm_wr_valid[s])
+        write_stalls[s]++;
     for (int s = 0; s < SLICES; s++)
       if (sm_grp_ready[s] && sm_grp_valid[s] === 1'b1)
         on_hand_out(s, sm_grp_slot[s]);
@@ -713,6 +718,7 @@ module vor_tb;
     model.descriptor(pd_desc);
     last_accepted = pd_desc;
     descriptors_accepted++;
+    descriptor_cycle = cycle;
     accept_edges.push_back(cycle);
   endfunction
 
@@ -1462,11 +1468,51 @@ module vor_tb;
     check_errors();
     check_counts();
 
+    // resets in the window of an isolated read
+    for (int length = 8; length <= 10; length++)
+      for (int offset = 4; offset <= 6; offset++)
+        reset_under_read(offset, length);
+    check_counts();
+
     // traffic again
     paused = 0;
     run_strip(800);
     drain();
     check_counts();
+  endtask
+
+  // A read of a written group of slice 3 is accepted at edge D, and rst_n is
+  // first sampled low at edge D + offset and held low for `length` edges. The
+  // internal reset acts from D + offset + 4, ahead of the record's beat, so
+  // the record is lost and no beat may follow.
+  task automatic reset_under_read(int offset, int length);
+    int tag;
+    longint previous_count;
+    longint accepted;
+    take_groups(3, 1);
+    tag = taken[3][$];
+    fill_group(tag);
+    wait_written(tag);
+    wait_cycles(8);
+
+    previous_count = descriptors_accepted;
+    send(make_desc(ref_of(tag, offset), ref_of(tag, offset), ref_of(tag, offset), 0));
+    while (descriptors_accepted == previous_count)
+      step();
+    accepted = descriptor_cycle;
+    while (cycle < accepted + offset - 1)
+      step();
+    #(period_ns * 0.3 * 1ns);
+    rst_n = 1'b0;
+    while (cycle < accepted + offset + length - 1)
+      step();
+    #(period_ns * 0.3 * 1ns);
+    rst_n = 1'b1;
+    step();
+    if (reset_fall != accepted + offset || reset_rise != accepted + offset + length)
+      fail($sformatf("rst_n was sampled low from edge %0d to %0d after a descriptor at edge %0d, want %0d to %0d",
+                     reset_fall, reset_rise - 1, accepted, accepted + offset, accepted + offset + length - 1));
+    drain();
   endtask
 
   task automatic test_apb_reset();
@@ -1608,6 +1654,14 @@ module vor_tb;
     for (int s = 0; s < SLICES; s++)
       read_beside_writes(tag[s]);
     check_counts();
+
+    // reads held at the write interlock
+    read_behind_own_writes();
+    read_beside_dropped_write(tag[2]);
+    read_behind_queued_write(tag[0], 0);
+    read_behind_queued_write(tag[0], 4);
+    check_errors();
+    check_counts();
   endtask
 
   // A read's beat pair goes first on its set, and only a write that has
@@ -1634,6 +1688,8 @@ module vor_tb;
       if (beat_latency > quiet)
         quiet = beat_latency;
     end
+    if (quiet > quiet_latency)
+      quiet_latency = quiet;
 
     lane = 4;
     for (int i = 0; i < 16; i++) begin
@@ -1657,6 +1713,116 @@ module vor_tb;
       step();
     read_group(other);
     drain();
+  endtask
+
+  // Interlock cases. A read waits while any write of its group is on its
+  // way to the SRAM, whatever slots the write fills, so each of these reads
+  // comes late, and the top's record_bound must let it.
+
+  // sm1 takes group g, writes components 0 to 15 under a full mask and then
+  // 16 to 31 without pair 0. The read of slot 0 is accepted the cycle after
+  // the 16th write, while the other 16 still arrive back to back.
+  task automatic read_behind_own_writes();
+    int tag;
+    longint handed;
+    take_groups(1, 1);
+    tag = taken[1][$];
+    handed = cycle;
+    for (int c = 0; c < COMPONENTS; c++)
+      push_write(1, groups[tag].base, c, c < 16 ? '1 : 32'hFFFF_FFFC, rand_record(), tag);
+    while (groups[tag].writes_left > 16)
+      step();
+    send(make_desc(ref_of(tag, 0), ref_of(tag, 0), ref_of(tag, 0), 0));
+    drain();
+    if (last_write_cycle[1] != handed + 32 || descriptor_cycle != handed + 17)
+      fail($sformatf("writes of group 0x%03x ended %0d edges and its read was accepted %0d edges after the hand-out, want 32 and 17",
+                     groups[tag].base, last_write_cycle[1] - handed, descriptor_cycle - handed));
+    $display("slice 1 record 0x%03x, read under the writes of its own group, came %0d edges after its descriptor",
+             ref_of(tag, 0), beat_latency);
+    if (beat_latency <= quiet_latency)
+      fail($sformatf("the read under the writes of its own group came %0d edges after its descriptor, no later than the %0d of a read alone, so it never waited at the interlock",
+                     beat_latency, quiet_latency));
+  endtask
+
+  // A misaligned write that names the read's group is dropped, but until the
+  // drop it counts as a write on its way. It is accepted 5 to 12 edges after
+  // the read's descriptor, which covers the cycles in which the read reaches
+  // the slice.
+  task automatic read_beside_dropped_write(int tag);
+    int s;
+    longint previous_count;
+    longint accepted;
+    string edges;
+    int late;
+    s = groups[tag].slice;
+    edges = "";
+    late = 0;
+    for (int offset = 5; offset <= 12; offset++) begin
+      previous_count = descriptors_accepted;
+      send(make_desc(ref_of(tag, offset), ref_of(tag, offset), ref_of(tag, offset), 0));
+      while (descriptors_accepted == previous_count)
+        step();
+      accepted = descriptor_cycle;
+      while (cycle < accepted + offset - 1)
+        step();
+      push_write(s, groups[tag].base | SLOT_W'(offset), below(COMPONENTS), '1, rand_record(), -1);
+      drain();
+      if (last_write_cycle[s] != accepted + offset)
+        fail($sformatf("the misaligned write was accepted %0d edges after the descriptor, want %0d",
+                       last_write_cycle[s] - accepted, offset));
+      edges = {edges, $sformatf(" %0d", beat_latency)};
+      if (beat_latency > quiet_latency)
+        late++;
+    end
+    if (late == 0)
+      fail($sformatf("no read beside a misaligned write of its group came later than the %0d edges of a read alone, so none waited at the interlock",
+                     quiet_latency));
+    $display("slice %0d reads beside a misaligned write of their group, 5 to 12 edges after the descriptor, came%s edges after it",
+             s, edges);
+  endtask
+
+  // Reads of h hold their set while SM s writes group g of the same set, so
+  // the write queue fills and sm_wr_ready falls. The reads of h stop when
+  // `left` writes of g remain, and the read of g is accepted the cycle after
+  // its last write. At most two triangles of h are in flight, because a full
+  // descriptor queue would hold the read of g back behind them.
+  task automatic read_behind_queued_write(int h, int left);
+    int s;
+    int g;
+    int lane;
+    longint stalls;
+    longint last_write;
+    s = groups[h].slice;
+    g = -1;
+    while (g < 0) begin
+      take_groups(s, 1);
+      if (groups[taken[s][$]].base[8] == groups[h].base[8])
+        g = taken[s][$];
+    end
+
+    lane = 0;
+    stalls = write_stalls[s];
+    fill_group(g);
+    while (groups[g].writes_left > 0) begin
+      if (groups[g].writes_left > left + 1 && pd_queue.size() == 0 && model.expected.size() < 6) begin
+        send(make_desc(ref_of(h, lane), ref_of(h, (lane + 1) % LANES), ref_of(h, (lane + 2) % LANES), 0));
+        lane = (lane + 3) % LANES;
+      end
+      step();
+    end
+    last_write = last_write_cycle[s];
+    send(make_desc(ref_of(g, 7), ref_of(g, 7), ref_of(g, 7), 0));
+    drain();
+    if (descriptor_cycle != last_write + 1)
+      fail($sformatf("the read of group 0x%03x was accepted %0d edges after its last write, want 1", groups[g].base,
+                     descriptor_cycle - last_write));
+    if (write_stalls[s] == stalls)
+      fail($sformatf("writes of group 0x%03x in slice %0d never found the write port stalled", groups[g].base, s));
+    $display("slice %0d record 0x%03x, read behind its last write in a full write queue, came %0d edges after its descriptor",
+             s, ref_of(g, 7), beat_latency);
+    if (left == 0 && beat_latency <= quiet_latency)
+      fail($sformatf("the read behind its last write in a full write queue came %0d edges after its descriptor, no later than the %0d of a read alone, so it never waited at the interlock",
+                     beat_latency, quiet_latency));
   endtask
 
   task automatic test_overwrite();
@@ -2035,6 +2201,7 @@ module vor_tb;
     for (int s = 0; s < SLICES; s++) begin
       grp_want[s] = 0;
       writes_accepted[s] = 0;
+      write_stalls[s] = 0;
       last_write_cycle[s] = 0;
       longest_write_gap[s] = 0;
       strip_owned[s] = 0;
