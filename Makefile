@@ -45,20 +45,24 @@ ci-layout:
 	$(MAKE) -j1 --no-print-directory slice-eco slice-gds slice-abstract
 	$(MAKE) -j1 --no-print-directory slice-check CHECK_STAGE=7_eco
 	$(MAKE) -j1 --no-print-directory slice-check-selftest early-slice
-	python3 scripts/check_slack.py --level vor_slice --summary build/vor_slice/reports/7_eco.summary.txt
+	$(MAKE) -j1 --no-print-directory slice-slack SLACK_STAGE=7_eco
+	python3 scripts/check_slack.py --level vor_slice --summary build/vor_slice/reports/7_eco.slack.txt
 	$(MAKE) -j1 --no-print-directory equiv-slice SLICE_NETLIST=build/vor_slice/7_eco.v
 	$(MAKE) -j1 --no-print-directory scan-slice scan-slice-selftest SLICE_NETLIST=build/vor_slice/7_eco.v
 	$(MAKE) -j1 --no-print-directory $(TOP_LAST)
 	$(MAKE) -j1 --no-print-directory top-check CHECK_STAGE=$(TOP_LAST_STAGE)
 	$(MAKE) -j1 --no-print-directory bump-sources bump-sources-selftest
 	$(MAKE) -j1 --no-print-directory early-top
-	python3 scripts/check_slack.py --level vor_top --summary build/vor_top/reports/$(TOP_LAST_STAGE).summary.txt
+	$(MAKE) -j1 --no-print-directory top-slack SLACK_STAGE=$(TOP_LAST_STAGE)
+	python3 scripts/check_slack.py --level vor_top --summary build/vor_top/reports/$(TOP_LAST_STAGE).slack.txt
 	$(MAKE) -j1 --no-print-directory equiv-top TOP_NETLIST=build/vor_top/4_place.v
 	$(MAKE) -j1 --no-print-directory equiv-top-layout TOP_PLACED=build/vor_top/4_place.v TOP_NETLIST=build/vor_top/$(TOP_LAST_STAGE).v
 	$(MAKE) -j1 --no-print-directory scan-top SLICE_NETLIST=build/vor_slice/7_eco.v TOP_NETLIST=build/vor_top/$(TOP_LAST_STAGE).v
 	$(MAKE) -j1 --no-print-directory targets
 	$(MAKE) -j1 --no-print-directory release-1.0-layouts
 	$(MAKE) -j1 --no-print-directory top-patch top-patch-check early-eco release-1.0-layouts-selftest
+	$(MAKE) -j1 --no-print-directory top-slack SLACK_STAGE=$(PATCH_STAGE)
+	python3 scripts/check_slack.py --level vor_top --summary build/vor_top/reports/$(PATCH_STAGE).slack.txt
 	$(MAKE) -j1 --no-print-directory equiv-patch equiv-patch-selftest PATCH_NETLIST=$(PATCH_NETLIST)
 	$(MAKE) -j1 --no-print-directory scan-eco targets-eco
 
@@ -137,10 +141,20 @@ targets-selftest:
 	  grep -c '^FAIL' build/targets_selftest.log | xargs echo "target script self-test: failures found on the bad floorplan:"; \
 	fi
 
-# negative slack in a stage summary fails unless signoff/pending lists it
+# Negative slack in a stage summary fails unless signoff/pending lists it,
+# and a pending row excuses only the figures that its pattern names.
 slack-selftest:
 	@if python3 scripts/check_slack.py --level selftest --summary tests/cases/summary_negative.txt > build/slack_selftest.log 2>&1; then \
 	  echo "the slack check passed a summary with negative slack"; exit 1; \
 	else \
 	  grep '^FAIL' build/slack_selftest.log; echo "slack check self-test: failed as it must"; \
 	fi
+	@if python3 scripts/check_slack.py --level vor_top --summary tests/cases/summary_hold_unlisted.txt \
+	    --pending tests/cases/pending_shift_hold > build/slack_selftest_pending.log 2>&1; then \
+	  cat build/slack_selftest_pending.log; echo "the slack check let a shift-mode pending row excuse functional hold"; exit 1; \
+	fi
+	@grep -q '^FAIL vor_top:slack:hold/slow ' build/slack_selftest_pending.log && \
+	  grep -q '^FAIL vor_top:slack:hold/fast ' build/slack_selftest_pending.log || \
+	  { cat build/slack_selftest_pending.log; echo "slack check self-test: hold/slow and hold/fast must both fail"; exit 1; }
+	@grep '^FAIL' build/slack_selftest_pending.log
+	@echo "slack check self-test: the shift-mode row excused no functional hold, as it must"

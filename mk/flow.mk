@@ -85,10 +85,10 @@ define logged
 endef
 
 # level targets
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-groute slice-route slice-gds slice-eco slice-picture slice-final-picture slice-abstract slice-check slice-check-selftest slice-clean
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-groute slice-route slice-gds slice-eco slice-picture slice-final-picture slice-abstract slice-check slice-check-selftest slice-slack slice-clean
 .PHONY: top-synth
 
-slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-groute slice-route slice-gds slice-eco slice-picture slice-final-picture slice-abstract slice-check slice-check-selftest:
+slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-groute slice-route slice-gds slice-eco slice-picture slice-final-picture slice-abstract slice-check slice-check-selftest slice-slack:
 	@$(MAKE) --no-print-directory -f tools/tools.mk -f mk/flow.mk LEVEL=vor_slice do-$(@:slice-%=%)
 
 top-synth:
@@ -111,6 +111,17 @@ do-gds: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/7_eco.gds
 do-eco: $(RESULTS_DIR)/7_eco.gds
 do-picture: $(REPORTS_DIR)/4_place.png
 do-final-picture: $(REPORTS_DIR)/6_final.png
+
+# The slack check reads a routed stage's summary with setup taken again in a
+# session with the slow corner alone (SLACK_STAGE, 7_eco unless told).
+SLACK_STAGE ?= 7_eco
+.PHONY: do-slack
+do-slack: $(REPORTS_DIR)/$(SLACK_STAGE).slack.txt
+$(REPORTS_DIR)/%.slack.txt: $(RESULTS_DIR)/%.odb flow/scripts/setup_slow.tcl flow/scripts/eco_timing.tcl flow/scripts/load.tcl \
+    $(SDC_FILE) $(SDC_INCLUDES) $(PNR_HOOKS)
+	@test -f $(REPORTS_DIR)/$*.summary.txt || { echo "no stage summary $(REPORTS_DIR)/$*.summary.txt"; exit 1; }
+	$(call logged,env SLACK_STAGE=$* $(PNR) flow/scripts/setup_slow.tcl,$*_setup_slow)
+	@head -2 $@
 
 # synthesis
 SYNTH_SETTINGS := DESIGN_NAME SYNTH_BLACKBOXES SYNTH_RESETS LIB_FILES DONT_USE_CELLS TECH_LEF SC_LEF ADDITIONAL_LEFS

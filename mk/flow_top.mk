@@ -1,8 +1,8 @@
 # Layout targets of the top, on the shared rules of mk/flow.mk
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-groute top-route top-gds top-eco top-picture top-final-picture top-check top-clean
+.PHONY: top-floorplan top-pdn top-place top-cts top-groute top-route top-gds top-eco top-picture top-final-picture top-check top-slack top-clean
 
-top-floorplan top-pdn top-place top-cts top-groute top-route top-gds top-eco top-picture top-final-picture top-check:
+top-floorplan top-pdn top-place top-cts top-groute top-route top-gds top-eco top-picture top-final-picture top-check top-slack:
 	@$(MAKE) --no-print-directory -f tools/tools.mk -f mk/flow.mk -f mk/flow_top.mk LEVEL=vor_top do-$(@:top-%=%)
 
 top-clean:
