@@ -59,8 +59,10 @@ Liberty views. It reads the last netlist of each level, links ``vor_top``
 with the hierarchy kept, and reads the top's SPEF once and the slice's SPEF
 once for each instance (``read_spef -path u_sliceN``). The top's SDC of each
 mode then constrains the whole design, and the slice's clocks arrive through
-its ``clk`` pin. Each session loads one corner. Setup is timed at SS and hold
-at FF, in functional and shift mode.
+its ``clk`` pin. Each session loads one corner and times one check, in
+functional or shift mode: setup at SS, hold at SS and hold at FF. A run has
+six sessions of the flat design and six of the slice alone, named
+``context.corner.check.mode`` (for example ``flat.slow.hold.shift``).
 
 The parasitics come from each level's database. A routed level is extracted
 with the platform's RC rules. A level that is only placed gets the placement
@@ -86,8 +88,8 @@ row. Drivers without a load and tie cells may lack parasitics, and they are
 counted. Negative slack anywhere in the flat design fails the verdict.
 ``build/flat/flat_timing.txt`` is the summary, and the worst path through
 each group is in ``build/flat/SESSION/paths``. ``build/flat/flat_timing.tsv``
-has one row per instance, port group, corner and mode, with these columns
-(times in ps):
+has one row per instance, port group, corner, check and mode (132 rows),
+with these columns (times in ps):
 
 .. list-table::
    :header-rows: 1
@@ -1079,13 +1081,129 @@ regenerated set: the generator puts its own worst hold slack under it at
 -3.4 ps on the sm inputs and -3.0 ps on ``ft_in``. The regenerated set is
 therefore a record only, and it was not taken into the constraints.
 
+Hold at SS
+----------
+
+At SS the clock reaches the top's registers about 540 ps after the die's pin, against 326 ps at FF, and the 5%
+derate spreads the early and late arrivals further apart: 72 to 74 ps at the
+top's reference register at SS and 42 to 44 ps at FF. The top's own sign-off
+sees the slice boundary at SS only through the slice's Liberty view, so
+flat timing times hold at SS too, in both modes and with both levels'
+parasitics.
+
+Both releases were timed again with the six checks. ``make flat-eco`` read
+release 1.1 (the slice of run slice-e4 and the patched top of run
+top-patch1), and ``make flat FLAT_SLICE_STAGE=7_eco FLAT_TOP_STAGE=7_eco``
+read release 1.0 (runs slice-e4 and top-e14). Both levels had just been
+rebuilt, and their routed DEFs have the released SHA-256
+(``a48c0aa7f3ce5b7b`` and ``af292ce885349304``, and ``978b22efef5f7e4c`` for
+the patched top). The flat scripts with hold at SS were not yet committed,
+so both summaries name ``79f60c8-dirty``. Each run passed with 132 rows of
+132 and every driver with a load annotated. The sessions ran one after
+another at 8 threads, and the runs took 148 s (release 1.1) and 155 s
+(release 1.0), each flat session 16 to 26 s and 1.6 GB.
+
+.. list-table:: Worst slack of the flat design (ps)
+   :header-rows: 1
+
+   * - Check
+     - Mode
+     - Release 1.0
+     - Release 1.1
+   * - SS setup
+     - functional
+     - +1.3
+     - +0.7
+   * -
+     - shift
+     - +112.0
+     - +34.4
+   * - SS hold
+     - functional
+     - +12.4
+     - +12.4
+   * -
+     - shift
+     - +12.4
+     - +12.4
+   * - FF hold
+     - functional
+     - +5.1
+     - +5.1
+   * -
+     - shift
+     - +5.1
+     - +5.1
+
+The slice alone, timed in the same runs, keeps +2.5 ps of setup at SS in
+functional mode, and +18.4 ps of hold at SS and +3.8 ps at FF in both modes.
+
+.. list-table:: Hold at SS in release 1.1, worst slack through each port group and at the endpoints inside each instance (ps)
+   :header-rows: 1
+
+   * - Group
+     - u_slice0
+     - u_slice1
+     - u_slice2
+     - u_slice3
+   * - sm
+     - +50.5
+     - +15.2
+     - +34.1
+     - +43.6
+   * - ft
+     - +49.3
+     - +20.7
+     - +41.5
+     - +37.8
+   * - rq
+     - +110.6
+     - +94.9
+     - +98.4
+     - +95.0
+   * - rb
+     - +70.5
+     - +68.0
+     - +42.4
+     - +71.7
+   * - st
+     - +97.1
+     - +86.8
+     - +74.1
+     - +99.8
+   * - scan (shift)
+     - +77.2
+     - +183.9
+     - +442.2
+     - +621.2
+   * - inside
+     - +18.4
+     - +15.2
+     - +18.4
+     - +18.4
+
+The shared groups read the same in both modes. Release 1.0 reads within
+0.9 ps of these figures (u_slice1's sm inputs keep +16.0 ps there). The
+worst boundary path at SS runs from ``sm1_wr_slot[6]`` into
+``u_slice1/u_scheduler.arrival[1]``. Its data leaves with the reference
+register's early clock at 503.8 ps and arrives at 620.2 ps, and the
+capturing register in u_slice1 sees its late clock at 591.5 ps, so 8 ps of
+uncertainty and 5.4 ps of library hold time leave +15.2 ps. The design's
+worst hold at SS, +12.4 ps, lies inside the top, from
+``u_merger.slice[1].record[3].group[3].high_part[75]`` to
+``u_merger.slice[0].record[1].group[3].low_part[75]``, as in the top's own
+report of the stage. Hold at FF still binds at the slice ports, with +7.2 to
++8.0 ps in release 1.1 and +6.2 to +7.0 ps in release 1.0.
+
 Not covered
 -----------
 
 - The first flat result came from the placed top, whose wires, clock
   trunks included, were the placement estimate. The routed results read
   both levels' extracted wires.
-- Setup was timed at SS only and hold at FF only, one corner a session.
-  Setup at FF, hold at SS and the typical corner were not run.
+- Setup is timed at SS only, and hold at SS and FF. Setup at FF and the
+  typical corner are not run.
+- The second budget set takes its minimum delays from hold at FF alone.
+  Hold at SS counts in the verdict, not in the budgets.
 - Coupling capacitance is timed as grounded, so crosstalk is not covered.
 - The SRAMs have a typical view only, with a 10% derate in both levels.

@@ -52,10 +52,11 @@ $(FLAT_DIR)/vor_top.$(FLAT_TOP_STAGE).spef $(FLAT_DIR)/vor_top.$(FLAT_TOP_STAGE)
 	$(call flat_session,vor_top.$(FLAT_TOP_STAGE),FLAT_STEP=parasitics FLAT_OUT=$(FLAT_DIR) \
 	  FLAT_NAME=vor_top.$(FLAT_TOP_STAGE) FLAT_DB=$< FLAT_LIBS='$(call flat_libs,slow)')
 
-# Timing sessions, named context.corner.mode: the flat design, and the
-# slice alone under its own constraints for comparison. One corner is
-# loaded a session, setup at SS and hold at FF.
-FLAT_SESSIONS := $(foreach context,flat slice,$(foreach corner,slow fast,$(foreach mode,func shift,$(context).$(corner).$(mode))))
+# Timing sessions, named context.corner.check.mode: the flat design, and
+# the slice alone under its own constraints for comparison. One corner is
+# loaded a session. Setup is timed at SS, and hold at both SS and FF.
+FLAT_CHECKS := slow.setup slow.hold fast.hold
+FLAT_SESSIONS := $(foreach context,flat slice,$(foreach check,$(FLAT_CHECKS),$(foreach mode,func shift,$(context).$(check).$(mode))))
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
 
 FLAT_SUMMARIES := $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summary.tsv)
@@ -73,7 +74,8 @@ $(FLAT_SUMMARIES): $(FLAT_DIR)/%/summary.tsv: $(FLAT_INPUTS) $(FLAT_DIR)/inputs.
     $(wildcard constraints/*.sdc)
 	@rm -rf $(FLAT_DIR)/$*
 	$(call flat_session,$*,FLAT_STEP=$(word 1,$(subst ., ,$*)) FLAT_CORNER=$(word 2,$(subst ., ,$*)) \
-	  FLAT_MODE=$(word 3,$(subst ., ,$*)) FLAT_OUT=$(FLAT_DIR)/$* FLAT_LIBS='$(call flat_libs,$(word 2,$(subst ., ,$*)))' \
+	  FLAT_CHECK=$(word 3,$(subst ., ,$*)) FLAT_MODE=$(word 4,$(subst ., ,$*)) FLAT_OUT=$(FLAT_DIR)/$* \
+	  FLAT_LIBS='$(call flat_libs,$(word 2,$(subst ., ,$*)))' \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF))
 
@@ -123,7 +125,7 @@ budget-compare:
 # one tracked file touched it must refuse and leave the table in place.
 BUDGET_SELFTEST_DIR := $(BUILD_ROOT)/budget_selftest
 BUDGET_SELFTEST_RUN = cd $(BUDGET_SELFTEST_DIR)/tree && python3 $(CURDIR)/scripts/flat_report.py --dir ../flat \
-  --sessions flat.slow.func --commit selftest --setup-margin 10 --hold-margin 5 --table ../flat/flat_timing.tsv \
+  --sessions flat.slow.setup.func --commit selftest --setup-margin 10 --hold-margin 5 --table ../flat/flat_timing.tsv \
   --summary ../flat/flat_timing.txt --budget-sdc ../flat/vor_slice.budget.sdc
 
 budget-selftest:

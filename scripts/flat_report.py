@@ -27,7 +27,9 @@ def groups_in(mode):
     return [group for group in GROUPS if MODE_GROUPS.get(group, mode) == mode]
 
 
-CORNERS = {"slow": ("SS", "setup"), "fast": ("FF", "hold")}
+# Each check is timed in sessions of its own, one corner loaded a session.
+CHECKS = [("slow", "setup"), ("slow", "hold"), ("fast", "hold")]
+LABELS = {"slow": "SS", "fast": "FF"}
 MODES = ["func", "shift"]
 
 # path reports give times in seconds to four digits
@@ -83,13 +85,16 @@ def worst_path(path):
 class Session:
     def __init__(self, directory, name):
         self.name = name
-        self.context, self.corner, self.mode = name.split(".")
+        parts = name.split(".")
+        if len(parts) != 4:
+            raise Failure(f"session {name} is not named context.corner.check.mode")
+        self.context, self.corner, self.check, self.mode = parts
         self.folder = directory / name
         self.summary = read_summary(self.folder / "summary.tsv")
-        for key in ("context", "corner", "mode"):
+        for key in ("context", "corner", "check", "mode"):
             if self.summary.get(key) != getattr(self, key):
                 raise Failure(f"{self.folder}/summary.tsv names {key} {self.summary.get(key)}, not {getattr(self, key)}")
-        self.setup = self.corner == "slow"
+        self.setup = self.check == "setup"
         self.pins = read_pins(self.folder / "pins.tsv", self.setup)
 
     def value(self, key):
@@ -127,8 +132,8 @@ def own_delays(alone):
 def group_row(flat, alone, delays, instance, group, errors):
     """One instance and port group in one session."""
     setup = flat.setup
-    row = {"instance": instance, "group": group, "corner": CORNERS[flat.corner][0],
-           "mode": flat.mode, "check": CORNERS[flat.corner][1], "pins": 0}
+    row = {"instance": instance, "group": group, "corner": LABELS[flat.corner],
+           "mode": flat.mode, "check": flat.check, "pins": 0}
     for direction in GROUPS[group]:
         side = "in" if direction == "input" else "out"
         members = flat.members(instance, group, direction)
@@ -209,11 +214,11 @@ def pin_budgets(sessions, delays, setup_margin, hold_margin):
         if group in MODE_GROUPS:
             continue
         for direction in directions:
-            pin_contexts(sessions["flat.slow.func"], sessions["slice.slow.func"], delays[("slow", "func")],
-                         group, direction, late)
+            pin_contexts(sessions["flat.slow.setup.func"], sessions["slice.slow.setup.func"],
+                         delays[("slow", "setup", "func")], group, direction, late)
             for mode in MODES:
-                pin_contexts(sessions[f"flat.fast.{mode}"], sessions[f"slice.fast.{mode}"], delays[("fast", mode)],
-                             group, direction, early)
+                pin_contexts(sessions[f"flat.fast.hold.{mode}"], sessions[f"slice.fast.hold.{mode}"],
+                             delays[("fast", "hold", mode)], group, direction, early)
     budgets = {}
     for name in sorted(set(late) & set(early)):
         entry = late[name]
@@ -328,24 +333,24 @@ def main():
     errors = []
     rows = {}
     delays = {}
-    for corner in CORNERS:
+    for corner, check in CHECKS:
         for mode in MODES:
-            flat = sessions.get(f"flat.{corner}.{mode}")
-            alone = sessions.get(f"slice.{corner}.{mode}")
+            flat = sessions.get(f"flat.{corner}.{check}.{mode}")
+            alone = sessions.get(f"slice.{corner}.{check}.{mode}")
             if flat is None or alone is None:
-                errors.append(f"no flat or slice session at {corner} {mode}")
+                errors.append(f"no flat or slice session for {check} at {corner} {mode}")
                 continue
             try:
-                delays[(corner, mode)] = own_delays(alone)
+                delays[(corner, check, mode)] = own_delays(alone)
                 for instance in INSTANCES:
                     for group in groups_in(mode):
-                        row = group_row(flat, alone, delays[(corner, mode)], instance, group, errors)
+                        row = group_row(flat, alone, delays[(corner, check, mode)], instance, group, errors)
                         if "slack" in row:
                             row["basis"] = basis
-                            rows[(instance, group, row["corner"], mode)] = row
+                            rows[(instance, group, row["corner"], check, mode)] = row
             except Failure as failure:
                 errors.append(str(failure))
-    expected = len(INSTANCES) * len(CORNERS) * sum(len(groups_in(mode)) for mode in MODES)
+    expected = len(INSTANCES) * len(CHECKS) * sum(len(groups_in(mode)) for mode in MODES)
     if len(rows) != expected:
         errors.append(f"{len(rows)} rows of {expected}")
 
@@ -355,10 +360,10 @@ def main():
         lines.append(f"{name}: stage {stage}, netlist {netlist}, parasitics {spef} ({origin})")
     if estimated:
         lines.append("The top's parasitics are a placement estimate, so every flat figure here is an estimate.")
-    lines += ["", f"{'session':18}{'seconds':>8}{'WNS':>9}{'TNS':>10}  unannotated drivers"]
+    lines += ["", f"{'session':24}{'seconds':>8}{'WNS':>9}{'TNS':>10}  unannotated drivers"]
     for name, session in sessions.items():
         summary = session.summary
-        lines.append(f"{name:18}{session.value('seconds'):8.1f}{session.value('wns'):9.1f}{session.value('tns'):10.1f}"
+        lines.append(f"{name:24}{session.value('seconds'):8.1f}{session.value('wns'):9.1f}{session.value('tns'):10.1f}"
                      f"  {summary['unannotated']} ({summary['open_drivers']} without load, {summary['tie_drivers']} tie cells)")
     lines += ["", "Clock: mean register arrival midway between early and late, and the reference register late and early (ps)"]
     for name, session in sessions.items():
@@ -366,43 +371,46 @@ def main():
             means = " ".join(f"{key}={session.value(key + '_mean'):.1f}" for key in ["top"] + INSTANCES)
         else:
             means = f"vor_slice={session.value('vor_slice_mean'):.1f}"
-        lines.append(f"{name:18}{means}  reference {session.value('reference_late'):.1f} / "
+        lines.append(f"{name:24}{means}  reference {session.value('reference_late'):.1f} / "
                      f"{session.value('reference_early'):.1f} at {session.summary['reference']}")
 
     # slack per instance and group
-    for corner, (label, check) in CORNERS.items():
+    for corner, check in CHECKS:
+        label = LABELS[corner]
         for mode in MODES:
             lines += ["", f"Worst slack through each port group, {label} {check}, {mode} (ps)",
                       f"{'group':6}" + "".join(f"{instance:>10}" for instance in INSTANCES)]
             for group in groups_in(mode):
-                cells = [rows.get((instance, group, label, mode), {}).get("slack") for instance in INSTANCES]
+                cells = [rows.get((instance, group, label, check, mode), {}).get("slack") for instance in INSTANCES]
                 lines.append(f"{group:6}" + "".join(f"{number(cell):>10}" for cell in cells))
 
     inside = {}
-    for corner, (label, check) in CORNERS.items():
+    for corner, check in CHECKS:
         for mode in MODES:
-            flat = sessions.get(f"flat.{corner}.{mode}")
+            flat = sessions.get(f"flat.{corner}.{check}.{mode}")
             if flat is None:
                 continue
             for instance in INSTANCES:
                 try:
-                    inside[(instance, label, mode)] = worst_path(flat.folder / "paths" / f"{instance}.endpoints.json")
+                    inside[(instance, LABELS[corner], check, mode)] = worst_path(flat.folder / "paths" / f"{instance}.endpoints.json")
                 except Failure as failure:
                     errors.append(str(failure))
     lines += ["", "Worst slack at the endpoints inside each instance, from any start (ps)",
               f"{'':18}" + "".join(f"{instance:>10}" for instance in INSTANCES)]
-    for corner, (label, check) in CORNERS.items():
+    for corner, check in CHECKS:
+        label = LABELS[corner]
         for mode in MODES:
-            cells = [inside.get((instance, label, mode)) for instance in INSTANCES]
+            cells = [inside.get((instance, label, check, mode)) for instance in INSTANCES]
             lines.append(f"{label} {check:5} {mode:7}"
                          + "".join(f"{number(cell['slack'] * 1e12 if cell else None):>10}" for cell in cells))
 
     lines += ["", "Worst path through each port group, of the four instances"]
-    for corner, (label, check) in CORNERS.items():
+    for corner, check in CHECKS:
+        label = LABELS[corner]
         for mode in MODES:
             for group in groups_in(mode):
-                candidates = [rows[(instance, group, label, mode)] for instance in INSTANCES
-                              if (instance, group, label, mode) in rows]
+                candidates = [rows[(instance, group, label, check, mode)] for instance in INSTANCES
+                              if (instance, group, label, check, mode) in rows]
                 if candidates:
                     row = min(candidates, key=lambda row: row["slack"])
                     lines.append(f"{label} {check:5} {mode:5} {group:3}{row['slack']:8.1f}  {row['path']}")
@@ -419,15 +427,18 @@ def main():
         for direction in directions:
             side = "in" if direction == "input" else "out"
             try:
-                own_max = worst([delays[("slow", "func")][pin["pin"]]
-                                 for pin in sessions["slice.slow.func"].members("vor_slice", group, direction)], True)
-                own_min = worst([delays[("fast", mode)][pin["pin"]] for mode in MODES
-                                 for pin in sessions[f"slice.fast.{mode}"].members("vor_slice", group, direction)], False)
-                slack_max = min(pin["slack"] for pin in sessions["slice.slow.func"].members("vor_slice", group, direction))
+                slice_late = sessions["slice.slow.setup.func"]
+                own_max = worst([delays[("slow", "setup", "func")][pin["pin"]]
+                                 for pin in slice_late.members("vor_slice", group, direction)], True)
+                own_min = worst([delays[("fast", "hold", mode)][pin["pin"]] for mode in MODES
+                                 for pin in sessions[f"slice.fast.hold.{mode}"].members("vor_slice", group, direction)],
+                                False)
+                slack_max = min(pin["slack"] for pin in slice_late.members("vor_slice", group, direction))
                 slack_min = min(pin["slack"] for mode in MODES
-                                for pin in sessions[f"slice.fast.{mode}"].members("vor_slice", group, direction))
-                context_max = max(rows[(instance, group, "SS", "func")][f"{side}_context"] for instance in INSTANCES)
-                context_min = min(rows[(instance, group, "FF", mode)][f"{side}_context"]
+                                for pin in sessions[f"slice.fast.hold.{mode}"].members("vor_slice", group, direction))
+                context_max = max(rows[(instance, group, "SS", "setup", "func")][f"{side}_context"]
+                                  for instance in INSTANCES)
+                context_min = min(rows[(instance, group, "FF", "hold", mode)][f"{side}_context"]
                                   for instance in INSTANCES for mode in MODES)
             except (KeyError, ValueError):
                 errors.append(f"{group} {direction}s: no budget, for want of timed pins")
@@ -439,7 +450,8 @@ def main():
                          f"{slack_min:8.1f}{slack_min + (second_min - own_min):8.1f}")
     lines += ["The context is the worst of the four instances, at SS in functional mode for the maximum and at FF",
               "in both modes for the minimum. 'slack' is the slice's own worst slack on the group's pins under its",
-              "constraints, and 'then' the same under the second set."]
+              "constraints, and 'then' the same under the second set. Hold at SS counts in the verdict but not",
+              "in these budgets."]
 
     # the same by port, since the pin that sets a group's context is often
     # not the one that limits the slice
@@ -451,12 +463,13 @@ def main():
             continue
         for direction in directions:
             try:
-                late = port_contexts(sessions["flat.slow.func"], sessions["slice.slow.func"],
-                                     delays[("slow", "func")], group, direction)
+                late = port_contexts(sessions["flat.slow.setup.func"], sessions["slice.slow.setup.func"],
+                                     delays[("slow", "setup", "func")], group, direction)
                 early = {}
                 for mode in MODES:
-                    for port, entry in port_contexts(sessions[f"flat.fast.{mode}"], sessions[f"slice.fast.{mode}"],
-                                                     delays[("fast", mode)], group, direction).items():
+                    for port, entry in port_contexts(sessions[f"flat.fast.hold.{mode}"],
+                                                     sessions[f"slice.fast.hold.{mode}"],
+                                                     delays[("fast", "hold", mode)], group, direction).items():
                         known = early.get(port)
                         if known is None:
                             early[port] = entry
@@ -509,10 +522,10 @@ def main():
 
     # The check fails on missing data. Negative slack anywhere in the flat
     # design fails the verdict, which make reads back.
-    negative = [f"{row['instance']} {row['group']} {row['corner']} {row['mode']} {row['slack']:.1f} ps"
+    negative = [f"{row['instance']} {row['group']} {row['corner']} {row['check']} {row['mode']} {row['slack']:.1f} ps"
                 for row in rows.values() if row["slack"] < 0]
-    negative += [f"inside {instance} {label} {mode} {path['slack'] * 1e12:.1f} ps"
-                 for (instance, label, mode), path in inside.items() if path["slack"] < 0]
+    negative += [f"inside {instance} {label} {check} {mode} {path['slack'] * 1e12:.1f} ps"
+                 for (instance, label, check, mode), path in inside.items() if path["slack"] < 0]
     negative += [f"{name} WNS {session.value('wns'):.1f} ps" for name, session in sessions.items()
                  if session.context == "flat" and session.value("wns") < 0]
     lines.append("")

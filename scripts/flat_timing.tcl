@@ -52,8 +52,9 @@ if {$step eq "parasitics"} {
 
 set context $step
 set corner $::env(FLAT_CORNER)
+set check $::env(FLAT_CHECK)
 set mode $::env(FLAT_MODE)
-set side [dict get {slow max fast min} $corner]
+set side [dict get {setup max hold min} $check]
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 
 if {$context eq "flat"} {
@@ -188,7 +189,7 @@ if {[regexp {There (?:are|is) (\d+) unclocked} $unclocked -> count] && $count > 
 
 # clock references
 
-set summary [dict create context $context corner $corner mode $mode side $side]
+set summary [dict create context $context corner $corner check $check mode $mode side $side]
 dict set summary period [get_property [get_clocks clk] period]
 if {$context eq "flat"} {
   set reference [registers_of $top_registers { at_mean_arrival clk }]
