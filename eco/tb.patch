@@ -21,7 +21,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``-Wno-fatal`` for the same, since the delays that the bench computes from
 -``period_ns`` draw warnings. All twelve runs take about 16 s together in
 -Verilator, against the 40 s that sign-off allows.
-+``period_ns`` draw warnings. All twelve runs take about 18 s together in
++``period_ns`` draw warnings. All twelve runs take about 21 s together in
 +Verilator, against the 40 s that sign-off allows, and ``errors`` and
 +``presets`` take about 2.3 s each.
  
@@ -82,7 +82,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``setup_stall``
       - 5,310
       - A strip with ``su_ready`` dropped for 1 to 20 cycles at a time, and
-@@ -258,15 +270,58 @@
+@@ -258,6 +270,46 @@
  triangle, while the bench's own checks all passed. The target takes about
  4 s, 2 s for each run.
  
@@ -129,22 +129,19 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Mutants
  -------
  
- Sign-off draws mutants on the slice's RTL and runs them through this bench
- with ``lone`` and the four slices of ``dut`` all carrying the fault. The
- top's mutants are drawn on the top's flattened logic, so ``lone`` runs the
--unchanged RTL there. Both figures below come from sign-off runs of the checks
--lock, design, bench, mutants and coverage on 2026-12-22, with the bench as it
--stood before the interlock and reset cases were added.
-+unchanged RTL there. The slice's figures come from a sign-off run of the
-+checks lock, design, bench, mutants and coverage on 2026-12-22. The top's
-+come from the run of the function checks on the patched RTL and this bench
-+at commit ``5e5b545`` (folder ``eco_fn``), whose draw differs from release
-+1.0's because the RTL changed. Release 1.0's top kept 18 of its 20 control
-+mutants, with survivors 100 and 105.
+@@ -267,7 +319,10 @@
+ unchanged RTL there. The slice's figures come from the whole sign-off run
+ of the slice on 2026-12-23 (*Record bound and the landing checks*), and the
+ top's from CI's run of the checks lock, design, bench, mutants and coverage
+-at commit ``3935857`` on the same day, both with this bench.
++on the patched RTL at commit ``3935857`` on the same day, both with this
++bench. The top's draw differs from release 1.0's because the RTL changed.
++Release 1.0's top keeps 18 of its 20 control mutants, with survivors 100
++and 105.
  
  .. list-table::
     :header-rows: 1
-@@ -281,8 +336,8 @@
+@@ -282,8 +337,8 @@
       - none
     * - Top
       - 30 of 30, mutants 5 and 10 proved equivalent, 3 set aside
@@ -155,7 +152,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  The whole sign-off run of the slice's layout of run slice-e1 on 2026-12-21
  had left four faults of the write queue's wait counter:
-@@ -303,7 +358,8 @@
+@@ -304,7 +359,8 @@
  ----------------------------------
  
  **Age of a waiting write at the top** (``vor_slice_write_queue.sv``, bit 2
@@ -165,7 +162,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  the write's priority from 16 to 20 cycles of waiting. Behind the top a
  write waits 16 cycles only if reads take its set in about 14 of those
  cycles, and a slice's reads are limited by its four merger records, each
-@@ -311,23 +367,16 @@
+@@ -312,23 +368,16 @@
  load of one set in the bench (``set_busy``) gives 0.34 records per cycle and
  a longest gap of 9 cycles between writes (the bench allows 48), so no write
  behind the top ever reaches its priority, and the fault changes nothing at

@@ -15,8 +15,11 @@ and what it decided. The final layouts are those of runs slice-e4 and
 top-e14, *Sign-off runs* records their sign-off, and *Release 1.0* the
 release run that rebuilt them from a clean checkout. Release 1.1's top is
 run top-patch1, a patch on top-e14 (*Presettable counts: the patch on the
-routed top*). Its WNS is the flow's reading of a port path whose reference
-register moved, and sign-off reads that path with positive slack.
+routed top*). Its WNS is the stage's reading with all three corners loaded,
+where the port budgets' reference register at SS is another than with the
+slow corner alone. CI's slack check times each shipped stage with the slow
+corner alone, as sign-off does, and reads +0.7 ps there (*Record bound and
+the landing checks*).
 
 .. list-table::
    :header-rows: 1
