@@ -1091,17 +1091,16 @@ sees the slice boundary at SS only through the slice's Liberty view, so
 flat timing times hold at SS too, in both modes and with both levels'
 parasitics.
 
-Both releases were timed again with the six checks. ``make flat-eco`` read
-release 1.1 (the slice of run slice-e4 and the patched top of run
-top-patch1), and ``make flat FLAT_SLICE_STAGE=7_eco FLAT_TOP_STAGE=7_eco``
-read release 1.0 (runs slice-e4 and top-e14). Both levels had just been
-rebuilt, and their routed DEFs have the released SHA-256
-(``a48c0aa7f3ce5b7b`` and ``af292ce885349304``, and ``978b22efef5f7e4c`` for
-the patched top). The flat scripts with hold at SS were not yet committed,
-so both summaries name ``79f60c8-dirty``. Each run passed with 132 rows of
-132 and every driver with a load annotated. The sessions ran one after
-another at 8 threads, and the runs took 148 s (release 1.1) and 155 s
-(release 1.0), each flat session 16 to 26 s and 1.6 GB.
+Both releases were timed with the six checks on their rebuilt layouts,
+whose routed DEFs have the released SHA-256 (``a48c0aa7f3ce5b7b`` for the
+slice, ``af292ce885349304`` for the top of release 1.0 and
+``978b22efef5f7e4c`` for the patched top). Release 1.1's figures come from
+``make flat-eco`` in the sign-off run of commit ``3935857`` (*Record bound
+and the landing checks*), and release 1.0's from ``make flat
+FLAT_SLICE_STAGE=7_eco FLAT_TOP_STAGE=7_eco`` on the same layouts, whose
+summary names the tree before that commit. Each run passed with 132 rows of
+132 and every driver with a load annotated, each flat session in 16 to
+26 s.
 
 .. list-table:: Worst slack of the flat design (ps)
    :header-rows: 1
