@@ -260,7 +260,7 @@ to read-only registers are answered in the ``pclk`` domain without a
 crossing, also while the core is in reset. At the rated clocks an access
 answered in the ``pclk`` domain has no wait state and one that crosses has
 three, and either has one more when it starts right after an access that
-crossed.
+crossed (none or one more if a core reset met that access).
 
 .. list-table::
    :header-rows: 1
